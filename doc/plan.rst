@@ -1,0 +1,334 @@
+Kokum-PIB plan
+==============
+
+Kokum-PIB builds the posting index of one chunk of captured packets. Records
+arrive two a cycle, each a 64-bit flow key and a 32-bit capture offset. The top
+hashes each key and sends it to one of eight identical slices. A slice keeps a
+two-way bucket table of keys and chains of offset blocks. When the chunk closes,
+every slice sorts its keys and walks their chains, and the top merges the eight
+sorted streams into posting lists on one 128-bit output. The ports, word formats
+and register map are specified in the interface note (Kokum-PIB interface); this
+note is the plan that the RTL, the constraints and the layout follow, with the
+sizes and margins derived. The customer's requirements are in the Kokum-PIB
+requirements.
+
+Levels, clocks and modes
+------------------------
+
+We harden the slice once and place eight copies at the top. Each level is signed
+off on its own, and flat timing across the hierarchy is a script of our own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - top level
+     - ``kokum_pib``, about 16,000 own cells and 8 slices
+   * - slice level
+     - ``pib_slice``, about 22,000 cells and 9 SRAMs
+   * - core clock ``clk``
+     - 1.0 ns at SS, 0.63 V, 100 C; hold also at FF
+   * - ring clock ``ring_clk``
+     - 8.0 ns, asynchronous to ``clk``
+   * - mode ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - mode ``shift``
+     - both clocks at 10 ns, ``test_mode`` = 1, ``scan_en`` free
+   * - uncertainty
+     - 30 ps setup, 10 ps hold, every clock and mode
+   * - ``POST_BUF_DEPTH``
+     - posting output buffer of a slice, 8 planned, 4 to 16 accepted
+
+The clock enters at the north centre. The slices' clock pins are on their north
+edges, so the top tree runs along the north channel and is balanced to the
+latency that the slice views give. The ring clock enters at the west end with the
+ring.
+
+Insert pipeline
+---------------
+
+Edges are counted from the edge that captures a record at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 1
+     - port registers and the open-chunk qualifier
+     - top, north centre
+   * - 2
+     - hash stage A (partial XOR sums of both keys), key-pair compare
+     - top, north centre
+   * - 3
+     - hash stage B, pair merge and route, dispatch launch register of each trunk
+     - top, north centre
+   * - 4
+     - trunk retiming register, halfway out
+     - top, north channel
+   * - 5
+     - slice ingress register, queue push or bypass, reservation
+     - slice, north edge
+   * - 6
+     - L: bucket SRAMs read
+     - slice
+   * - 7
+     - C: both ways' 64-bit compares, stash and previous-insert compares, registered
+     - slice
+   * - 8
+     - U: bucket-state update, forward to the next insert, SRAM writes, sort-SRAM append
+     - slice
+
+An uncontended insert writes its bucket at edge 8. The bucket SRAMs are single
+port, so a lookup at edge c is allowed only when no lookup happened at edge c-2,
+whose write owns edge c. One cycle of waiting gives edge 9, the requirement's
+bound. A slice assertion checks that an insert reaching an empty queue writes at
+the 3rd or 4th edge after its ingress edge, and a top assertion checks the fixed
+4-edge latency from the port to the slice.
+
+With a backlog the port runs read, read, write, write, which is one insert every
+two cycles. The insert behind may therefore read before the one ahead writes.
+The forward carries the earlier insert's key, placement and new state, and the
+later insert matches on the key, not on the bucket. Its slot and stash
+allocation reads the valid-bit and stash flops, which the earlier insert has
+already updated. No older insert can be in flight.
+
+Capacity and close
+------------------
+
+A slice holds 128 keys (a quarter of its 512 slots), 128 blocks and 1,024
+offsets, under the ring's ``KEY_LIMIT`` and ``OFFSET_LIMIT``. It raises
+``sl_full`` when fewer than H keys, blocks or offsets remain, counting inserts
+still queued as new keys, or when ``STASH_MARGIN`` (4) of its 8 stash entries are
+used.
+
+H must cover every record that can still reach the slice after the reservation
+that crosses the threshold:
+
+* A record captured at edge P is reserved at edge P+5, and ``sl_full`` is set at
+  P+6.
+* The top ORs the eight ``sl_full`` into the ``cap_close_req`` register at P+7.
+* The engine samples the request at P+8 and presents ``rec_close`` so that it is
+  captured at P+12 at the latest.
+* Records captured at P+1 to P+12 follow, 24 records at two a cycle.
+* The crossing cycle itself reserves up to two records, so remaining capacity
+  can be H-2 when the threshold is seen.
+
+Hence H-2 >= 24 and the default ``FULL_MARGIN`` is 26. The ring can change it.
+A record still reserves at most one key, one block and one offset, so one margin
+serves all three counts.
+
+A record that does not fit is dropped, counted and flagged in the trailer. So is
+an insert that meets a full ingress queue. With evenly spread keys neither
+happens.
+
+Queue depth. A slice gets on average a quarter of an insert a cycle and serves
+half, and at most two arrive in a cycle. Our queue script (scripts/plan/
+queue_occupancy.py, random hashing at two records a cycle for 4,096 cycles)
+found a peak occupancy above 8 in 0.11% of 8,000 slice-chunks and a largest
+peak of 11, so 16 entries hold evenly spread traffic with room to spare. A single flow at two records a cycle (one insert a cycle after the pair
+merge) fills the queue in 32 cycles, which is beyond the requirement's rate and
+ends in counted drops.
+
+Stash depth. Our stash script (scripts/plan/stash_occupancy.py, 200,000 random
+draws of 128 keys) finds on average 1.37 keys without a bucket slot with skewed
+ways, against 4.1 with one shared index, and 99.96% of draws need at most 6
+entries. The stash has 8, and ``sl_full`` rises at 4 used.
+
+Close, sort and merge
+---------------------
+
+The close marker rides the trunk with the last records and never takes a queue
+entry. A slice notes its queue's write pointer after the close cycle's pushes and
+closes when the read pointer reaches it. It then sorts, walks and streams, and
+the top merges and sends the trailer after every slice has ended its stream.
+
+Sort. New keys are appended to the first half of the 256x128 sort SRAM as they
+are stored. Sixteen LSD radix passes of 4 bits move the entries between the
+halves, with a single port, so a pass reads an entry and writes it a cycle later.
+Two banks of 16 digit counters let digit p+1 be counted while pass p runs, so no
+pass needs a separate counting sweep. After 16 passes the sorted entries are back
+in the first half.
+
+Walk. The walker reads the sorted entries, the key's state and its blocks, and
+writes a header and the offset words into the posting output buffer at one word
+a cycle. A block is one row pair across the four offset SRAMs, so one row read
+gives one offset word.
+
+Merge. The merge return is a chain of two-way merge nodes in the south channel,
+one under each slice boundary in each half and a final node at the south
+centre. Each node holds a 3-entry landing buffer per input with credit flow
+control. The credit loop is three cycles (launch, land, pop with a registered
+credit), so three entries keep a stream at one word a cycle. No point of the
+south channel carries more than two 130-bit streams. A list is at least two
+words, so a node chooses its next list while the current one streams, and a list
+change costs no cycle.
+
+Drain budget for a full chunk (128 keys and 1,024 offsets in every slice):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - close marker to the slices (4) and queue drain (at most 16 inserts at two cycles each, plus 3)
+     - under 40
+   * - 16 sort passes of 2 x 128 + 6
+     - 4,192
+   * - first word through the walker and the merge chain
+     - about 20
+   * - output: 1,024 headers, at most 2,048 offset words (two a block, 128 blocks a slice) and the trailer
+     - at most 3,073
+   * - total
+     - about 7,330, against 10,000
+
+One lost cycle at each list change would add 1,024 cycles, which still fits, but
+the merge is built to lose none.
+
+Register ring and crossings
+---------------------------
+
+Frames pass west to east through slice 0 to 3, the top node and slice 4 to 7,
+one ring-clock register stage a node. Each node keeps its writable registers in
+the ring domain, and the core keeps its own copy. A changed register crosses to
+the core one word at a time by a four-phase request and acknowledge pair, each
+level through a two-flop synchronizer, with the word held in a staging register
+that changes only while no request is open. The core takes a word only while it
+is idle and then acknowledges, so a chunk runs with one set of values and no
+write is torn or lost. Counters cross back as held snapshots on a second pair
+that runs continuously.
+
+The whole hash seed stays in the top node's register map, so a core reset alone
+can take it again. After a core reset the core raises a need-all level, the ring
+marks every register changed, and ``cap_ready`` stays low until every register
+has arrived. After a ring reset the map returns to its defaults and the core
+takes them at its next idle. Every node drops bytes after its ring reset until it
+sees a gap, so a frame cut by the reset is never executed.
+
+A word crossing takes about five ring cycles, so a full transfer of the top's 38
+seed words and 3 other words takes about 1.7 us, which a core reset adds before
+``cap_ready`` rises.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` assert asynchronously and release through two-flop
+synchronizers at the top. Everything else, slices included, takes a
+synchronous, pipelined reset from registered copies. A core reset alone ends the
+chunk in progress and clears the tables; after it ends the top sends one trailer
+flagged as a reset, with zero counts, before ``cap_ready`` rises, so every chunk
+on the posting port ends in a trailer. ``cap_ready`` falling before ``rec_close``
+tells the engine that the chunk is aborted. A ring reset alone restores the
+register map and stops frames while it lasts; the chunk in progress runs on with
+the core's copies.
+
+DFT
+---
+
+Every flop is a scan flop (SDFH, QN output only) except the reset synchronizers.
+Each slice has 4 chains, 3 on ``clk`` and 1 on ``ring_clk``. The top keeps its own
+flops in chains of one clock and at most 2,000 flops, 5 on ``clk`` and 1 on
+``ring_clk``, and brings the slices' 32 chains out on ports of their own. Clock
+gates are ICG cells whose test enable is ``scan_en``. SRAM accesses are held off
+while ``scan_en`` is high.
+
+Floorplan
+---------
+
+Slice. The slice's SRAMs take 4,916 um2 (2 x 16.72 x 42 for the key SRAMs,
+6 x 8.36 x 42 for the state and offset SRAMs, 16.72 x 84 for the sort SRAM).
+At 53% utilization with the planned cells and taps, the outline is about
+121 x 137 um at 8 buffer entries. The floorplan script derives the height from
+the synthesized area. The macros stand in four columns of at most 126 um, west
+to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Macros
+     - Pin edge
+   * - 1, west edge
+     - key SRAM 0 over state SRAM 0
+     - east
+   * - 2
+     - key SRAM 1 over state SRAM 1
+     - west, across the west logic channel
+   * - 3
+     - offset SRAMs 0 to 2
+     - east, back to back with column 2
+   * - 4, east edge
+     - sort SRAM over offset SRAM 3
+     - west
+
+The fakeram pins are all on one edge (M4), so every pin edge faces a logic
+channel and never another macro's back. Ingress, lookup and update sit between
+the bucket-table columns under the north pins. Sort, walk and the posting
+buffer sit between the offset and sort columns above the south pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``ins_*``, ``sl_*``, ``clk``, ``rst_n``
+     - north
+   * - ``pst_*``
+     - south
+   * - ``ring_i_*``, ``ring_clk``, ``ring_rst_n``
+     - west, clear of the macro columns
+   * - ``ring_o_*``
+     - east, clear of the macro columns
+   * - scan pins
+     - west and east
+
+Strip. The eight slices stand in one row, about 1,000 x 160 um (6.2:1), with
+the records entering at the centre of the north edge, the posting lists leaving
+at the centre of the south edge, and the ring entering west and leaving east.
+The north and south channels are at most 12 um wide, and the gaps between slices
+carry only the ring and power.
+
+Channel tracks. A 12 um channel holds 250 horizontal tracks on M4 (0.048 um
+pitch) and 187 on M6 (0.064 um pitch), about 400 after the M6 straps. At the
+north centre about 330 nets cross: each trunk carries two lanes of key, offset
+and indices (224 bits), the pair, close and open bits and 8 valid bits, and the
+record buses and hash cells add local nets. The hash cells are spread at about
+30% density over the centre 500 um by a partial placement blockage, so that they
+leave room for the trunks. The south channel carries at most two 130-bit streams
+and their credits at any point.
+
+Metal and grid. Slice signals route on M1 to M6, top signals on M1 to M7 (M7
+only over the slices), and M8 and M9 carry power. The slice has M1 and M2 rails,
+M5 and M6 straps and its supply pins on M6. The top has the same in the
+channels, and an M8 and M9 mesh joined to the slices' M6 pins by via stacks
+through M7.
+
+IR drop. The 3% limit per rail is split 1% to the slice, fed at its M6 pins, and
+2% to the top, fed from a bump array on M9 at most 50 um apart per rail. The
+top's analysis draws each slice's power (its 23 mW of SRAM at 5, 3 and 2 mW per
+256x128, 256x64 and 256x32 macro, plus its logic from the sustained workload)
+at the slice's M6 supply pins.
+
+Kit update ECO
+--------------
+
+After the frozen design signs off, the kit bans the full-adder, half-adder and
+majority cells and the xp5 XOR2 and XNOR2 in every Vt, and raises area and edge
+capacitance by 10% on M1 to M3 and 6% on M4 to M7. A build script applies this
+to copies of the technology LEF and the extraction rules. The ECO then replaces
+each banned instance on the frozen databases, repairs timing with the new
+parasitics and routes incrementally, changing or moving at most 8% of instances
+per level, with macros, pins, grid and outline unchanged.
+
+We plan for it from the first synthesis. The hash and compares hold about 2,900
+two-input XOR and XNOR cells at the top, so synthesis and repair keep the
+platform's don't-use list (every xp drive), keep XOR2xp5, XNOR2xp5, HAxp5 and
+MAJIxp5 barred even if hold repair frees other xp cells, and use no adder map.
+The banned classes that remain usable are held to a replacement cost: 3 changed
+instances for each full adder and 2 for each half adder or majority cell, at
+most 4% of a level's instances, which leaves the rest of the 8% for moves and
+timing repair. The frozen design keeps at least 20 ps of setup slack at SS inside
+each level for the added capacitance, and 1% spare cells are placed at both
+levels.
