@@ -285,10 +285,12 @@ Throughput and latency
   open, with evenly spread keys.
 * A slice stores one insert every two cycles without loss, including inserts
   back to back to one key or one bucket.
-* An insert whose slice queue is empty writes its bucket at the 8th rising edge
-  counted from the edge that captures its record at the port (the port register
-  edge is the 1st), and at the 9th at the latest when it waits for the bucket
-  SRAM's port.
+* An insert without contention, that is with no insert queued ahead of it in
+  its slice and at most one lookup in progress there, writes its bucket at the
+  8th rising edge counted from the edge that captures its record at the port
+  (the port register edge is the 1st), or at the 9th when the write of the
+  insert ahead holds the bucket SRAM's port. Behind a backlog an insert waits
+  two cycles for each insert ahead of it.
 * A chunk's trailer leaves at most 10,000 cycles after its ``rec_close`` cycle.
 
 Register ring

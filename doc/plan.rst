@@ -83,10 +83,12 @@ Edges are counted from the edge that captures a record at the port.
 
 An uncontended insert writes its bucket at edge 8. The bucket SRAMs are single
 port, so a lookup at edge c is allowed only when no lookup happened at edge c-2,
-whose write owns edge c. One cycle of waiting gives edge 9, the requirement's
-bound. A slice assertion checks that an insert reaching an empty queue writes at
-the 3rd or 4th edge after its ingress edge, and a top assertion checks the fixed
-4-edge latency from the port to the slice.
+whose write owns edge c. One cycle of waiting for the write ahead gives edge 9,
+the requirement's bound. Two lookups already in progress (a backlog that has
+just emptied) would give edge 10, which counts as contention. Slice assertions
+check that an insert that finds no insert queued ahead and at most one lookup in
+progress writes at the 3rd or 4th edge after its ingress edge, and a top
+assertion checks the fixed 4-edge latency from the port to the slice.
 
 With a backlog the port runs read, read, write, write, which is one insert every
 two cycles. The insert behind may therefore read before the one ahead writes.

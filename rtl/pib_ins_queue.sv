@@ -1,0 +1,74 @@
+// Ingress queue of the insert path, sixteen entries in flops.
+module pib_ins_queue
+  import pib_pkg::*;
+#(
+  parameter int WIDTH = 145
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push_first,   // set whenever push_second is
+  input  logic             push_second,
+  input  logic [WIDTH-1:0] first_data,
+  input  logic [WIDTH-1:0] second_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic [4:0]       count
+);
+
+  localparam int PTR_W = $clog2(QUEUE_DEPTH);
+
+  logic [WIDTH-1:0]       entry [QUEUE_DEPTH];
+  logic [PTR_W-1:0]       write_ptr;
+  logic [PTR_W-1:0]       read_ptr;
+  logic [QUEUE_DEPTH-1:0] first_select;
+  logic [QUEUE_DEPTH-1:0] second_select;
+  logic [QUEUE_DEPTH-1:0] load;
+  logic [WIDTH-1:0]       even_data;
+  logic [WIDTH-1:0]       odd_data;
+
+  // POINTERS
+  // The count is a register of its own so that the full and empty tests
+  // start from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+    end else begin
+      write_ptr <= write_ptr + PTR_W'(push_first) + PTR_W'(push_second);
+      read_ptr  <= read_ptr + PTR_W'(pop);
+      count     <= count + 5'(push_first) + 5'(push_second) - 5'(pop);
+    end
+  end
+
+  // ENTRY WRITE
+  // The two pushes of a cycle land on neighbouring entries, so every even
+  // entry loads from one bus and every odd entry from the other.
+  assign first_select  = QUEUE_DEPTH'(1) << write_ptr;
+  assign second_select = {first_select[QUEUE_DEPTH-2:0], first_select[QUEUE_DEPTH-1]};
+  assign load          = (first_select & {QUEUE_DEPTH{push_first}}) | (second_select & {QUEUE_DEPTH{push_second}});
+  assign even_data     = write_ptr[0] ? second_data : first_data;
+  assign odd_data      = write_ptr[0] ? first_data : second_data;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i += 2) begin : g_pair
+    always_ff @(posedge clk) begin
+      if (load[i]) begin
+        entry[i] <= even_data;
+      end
+      if (load[i+1]) begin
+        entry[i+1] <= odd_data;
+      end
+    end
+  end
+
+  // HEAD
+  assign head = entry[read_ptr];
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_count_bound: assert (count <= 5'(QUEUE_DEPTH));
+    end
+  end
+
+endmodule
