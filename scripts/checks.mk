@@ -1,0 +1,92 @@
+include tools/fourstate.mk
+
+B      ?= build
+PYTHON ?= python3
+
+OWN_TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+OWN_LEVELS  := pib_slice kokum_pib
+OWN_CHECKS  := $(OWN_LEVELS:%=check-fourstate-%) $(OWN_LEVELS:%=check-cells-%)
+OWN_OUT     := $(B)/own_checks
+OWN_RTL     := rtl/pib_pkg.sv $(filter-out rtl/pib_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+OWN_MODELS  := $(sort $(wildcard tb/models/*.sv))
+CELL_MACROS := fakeram_256x64 fakeram7_256x32 fakeram_256x128 pib_slice
+
+.PHONY: check-own check-own-cases check-case-cells $(OWN_CHECKS) $(OWN_LEVELS:%=check-case-fourstate-%)
+
+# FOUR-STATE RESET RUNS
+# The run passes only with a zero exit and the testbench's own PASS line, so a
+# compile error or a run cut short fails too.
+$(OWN_LEVELS:%=check-fourstate-%): check-fourstate-%: scripts/fourstate/%_fourstate.sv
+	@mkdir -p $(OWN_OUT)/fourstate
+	@printf '%s\n' $(OWN_RTL) $(OWN_MODELS) $< > $(OWN_OUT)/fourstate/$*.f
+	@log=$(OWN_OUT)/fourstate/$*.log; \
+	  $(call fourstate_sim,$(OWN_OUT)/fourstate/$*.f,$*_fourstate) > $$log 2>&1; status=$$?; \
+	  grep '^FOURSTATE' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^FOURSTATE PASS $*:' $$log; then \
+	    tail -20 $$log; echo "four-state run of $* failed with exit $$status, see $$log"; exit 1; fi
+
+# CELL CHECKS
+# The synthesized netlist is required. The placed one is checked as well once
+# the flow has written it.
+$(OWN_LEVELS:%=check-cells-%): check-cells-%:
+	@test -n "$(wildcard $(B)/$*/placed.v)" || echo "$(B)/$*/placed.v not built yet, checking the synthesized netlist alone"
+	@$(PYTHON) scripts/check_cells.py --top $* $(CELL_MACROS:%=--macro %) \
+	  $(B)/$*/synth/$*.v $(wildcard $(B)/$*/placed.v)
+
+check-cells-pib_slice: $(B)/pib_slice/synth/pib_slice.v
+check-cells-kokum_pib: $(B)/kokum_pib/synth/kokum_pib.v
+
+# ALL OWN CHECKS
+# Every check runs even after one has failed, so that one call reports them all.
+check-own:
+	@failed=; \
+	  for target in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) $$target || failed="$$failed $$target"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	  echo "own checks passed: $(OWN_CHECKS)"
+
+# BAD INPUTS
+# Each check must fail on its cases in tests/cases. An RTL case is a sed script
+# that removes one reset assignment from a copy of one RTL file under build/.
+FOURSTATE_CASE_FILE_pib_slice := rtl/pib_slice.sv
+FOURSTATE_CASE_FILE_kokum_pib := rtl/pib_top_control.sv
+
+# case name and the exit status that check_cells.py must give on it
+CELL_CASES := slvt:1 banned:1 truncated:2 unknown:2 edge:0
+
+$(OWN_LEVELS:%=check-case-fourstate-%): check-case-fourstate-%: tests/cases/check_fourstate_%.sed scripts/fourstate/%_fourstate.sv
+	@rm -rf $(OWN_OUT)/cases/$* && mkdir -p $(OWN_OUT)/cases/$*
+	@original=$(FOURSTATE_CASE_FILE_$*); copy=$(OWN_OUT)/cases/$*/$(notdir $(FOURSTATE_CASE_FILE_$*)); \
+	  sed -f $< $$original > $$copy; \
+	  if cmp -s $$original $$copy; then echo "$< no longer changes $$original"; exit 1; fi; \
+	  diff $$original $$copy; \
+	  printf '%s\n' $(patsubst $(FOURSTATE_CASE_FILE_$*),$$copy,$(OWN_RTL)) $(OWN_MODELS) \
+	    scripts/fourstate/$*_fourstate.sv > $(OWN_OUT)/cases/$*/files.f
+	@log=$(OWN_OUT)/cases/$*/run.log; \
+	  $(call fourstate_sim,$(OWN_OUT)/cases/$*/files.f,$*_fourstate) > $$log 2>&1; status=$$?; \
+	  grep '^FOURSTATE' $$log | tail -4; \
+	  if [ $$status -ne 0 ] && grep -q '^FOURSTATE FAIL $*:' $$log; then \
+	    echo "check-fourstate-$* fails on its case, as it must"; \
+	  else echo "check-fourstate-$* did not fail on its case (exit $$status), see $$log"; exit 1; fi
+
+check-case-cells:
+	@mkdir -p $(OWN_OUT)/cases
+	@failed=; \
+	  for case in $(CELL_CASES); do \
+	    name=$${case%:*}; expected=$${case#*:}; log=$(OWN_OUT)/cases/cells_$$name.log; \
+	    $(PYTHON) scripts/check_cells.py $(CELL_MACROS:%=--macro %) tests/cases/check_cells_$$name.v > $$log 2>&1; \
+	    status=$$?; \
+	    echo "check_cells_$$name.v: exit $$status, expected $$expected: $$(tail -1 $$log)"; \
+	    [ $$status -eq $$expected ] || failed="$$failed $$name"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "check_cells.py gave the wrong verdict on:$$failed"; exit 1; fi
+
+check-own-cases:
+	@failed=; \
+	  for target in $(OWN_LEVELS:%=check-case-fourstate-%) check-case-cells; do \
+	    $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) $$target || failed="$$failed $$target"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "bad-input cases failed:$$failed"; exit 1; fi; \
+	  echo "every own check failed on its bad inputs and passed its edge case"

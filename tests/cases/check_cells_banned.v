@@ -1,0 +1,21 @@
+module check_banned (a, b, c, sum, carry, y);
+  input [3:0] a;
+  input [3:0] b;
+  input c;
+  output [1:0] sum;
+  output [1:0] carry;
+  output [3:0] y;
+  wire [127:0] data;
+  FAx1_ASAP7_75t_R u_full (.A(a[0]), .B(b[0]), .CI(c), .SN(sum[0]), .CON(carry[0]));
+  HAxp5_ASAP7_75t_L u_half (.A(a[1]), .B(b[1]), .SN(sum[1]), .CON(carry[1]));
+  MAJx2_ASAP7_75t_SL \u_vote[0]  (.A(a[2]), .B(b[2]), .C(c), .Y(y[0]));
+  MAJIxp5_ASAP7_75t_R \u_vote[1]  (.A(a[3]), .B(b[3]), .C(c), .Y(y[1]));
+  XOR2xp5_ASAP7_75t_R u_parity0 (.A(a[0]), .B(a[1]), .Y(y[2]));
+  XNOR2xp5_ASAP7_75t_SL u_parity1 (.A(b[0]), .B(b[1]), .Y(y[3]));
+  XOR2x1_ASAP7_75t_R u_parity2 (.A(a[2]), .B(a[3]), .Y());
+  XNOR2x2_ASAP7_75t_L u_parity3 (.A(b[2]), .B(b[3]), .Y());
+  BUFx2_ASAP7_75t_R u_buf0 (.A(c), .Y());
+  BUFx2_ASAP7_75t_R u_buf1 (.A(c), .Y());
+  TAPCELL_ASAP7_75t_R u_tap ();
+  fakeram_256x128 u_ram (.clk(c), .ce_in(1'b0), .we_in(1'b0), .addr_in(8'h00), .wd_in(data), .rd_out());
+endmodule

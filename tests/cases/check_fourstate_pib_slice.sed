@@ -1,0 +1,1 @@
+/^[[:space:]]*sl_idle[[:space:]]*<=[[:space:]]*1'b0;/d
