@@ -1,0 +1,151 @@
+Kokum-PIB verification
+======================
+
+Two self-checking testbenches verify the block from the interface note
+(Kokum-PIB interface) alone: ``pib_slice_tb`` drives one hardened slice as the
+top would, and ``kokum_pib_tb`` drives the whole block as the capture engine,
+the storage writer and the ring master would. Both check every posting word
+against one reference model, and both end each run with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Reference model
+---------------
+
+``tb/pib_model_pkg.sv`` is a SystemVerilog package written from the interface
+note, not from the RTL. It holds:
+
+* the default seed and the H3 hash;
+* ``slice_model``, one slice with its two skewed ways, the 8-entry stash, the
+  block count, the key and offset limits, the drop rules in the order of the
+  trailer flags, and its stream of lists and end word;
+* ``block_model``, the pair merge, the dispatch by hash, the merge of the eight
+  streams by key and the trailer, which adds the end words as the merge chain
+  does.
+
+The model has no notion of time. Where the outcome depends on the RTL's timing,
+the benches check consistency instead: an insert that met a full ingress queue
+must be missing whole from the stream, and the model is then given exactly the
+inserts that were stored and counts the rest as queue drops.
+
+The model was compared with an independent script on three chunks of random
+traffic with limit drops (3,182 words, all equal), and gives the same words in
+both simulators.
+
+Slice bench
+-----------
+
+``tb/pib_slice_tb.sv`` runs ``clk`` at the ``+period_ns`` it is given and
+``ring_clk`` at 8.0 ns with a 0.37 ns phase, so that no two edges meet. The
+stimulus changes inputs at falling edges and the monitors sample at rising
+edges. Stimulus is generated from ``+seed``. Indices come from the model's hash
+or are set per key to force collisions.
+
+The monitors check in every cycle:
+
+* the posting stream word for word at the end of each chunk, and no word
+  outside a stream;
+* the credit protocol, with a 3-word receiver buffer that returns credits at a
+  rate set per chunk;
+* ``sl_idle`` low from the third cycle after ``ins_open`` rises until the end
+  word, and low in the first cycle after a core reset;
+* ``sl_full`` never high while every margin is met, counting inserts of the last
+  24 cycles as new keys, and once high, high until the end word;
+* ``ring_o_valid`` low during a ring reset, and no byte of a dropped frame
+  passed on.
+
+Every ring frame is checked byte by byte one cycle after it enters: hop count,
+operation bits 7 and 6, address and data. Counters are read back 250 ns after
+each chunk.
+
+Runs
+----
+
+The slice bench's runs are given with their plusargs. The top bench's runs are
+named by ``+test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - What it covers
+     - Finding or interface case
+   * - slice ``+test=random +seed=1``, ``+seed=2``
+     - Three chunks of random lanes, pairs and closes over 120 keys, some sharing a way-0 bucket, at up to one insert every two cycles. Random receiver speed. Limits set on the ring for the second chunk. Lanes and closes while ``ins_open`` is low.
+     - Capacity rules, dispatch
+   * - slice ``+test=sustain +pattern=spread +seed=3``
+     - One insert every two cycles for 400 inserts over 64 keys. Prints ``FIGURE inserts_per_cycle``.
+     - One insert every two cycles without loss
+   * - slice ``+test=sustain +pattern=key +seed=4``
+     - The same to one key, a third of the inserts pairs.
+     - Back to back to one key, R1
+   * - slice ``+test=sustain +pattern=bucket +seed=5``
+     - The same to ten keys on one bucket pair, eight of them in the stash.
+     - Back to back to one bucket, R1
+   * - slice ``+test=collide +seed=6``
+     - A new key twice one cycle apart, three times back to back, two new keys on one way-0 bucket one cycle apart and in one cycle, a third key to the stash, a key to the stash and again one cycle later, pairs, extreme keys for the unsigned order. Close with both lanes valid, an empty chunk, the same keys again on cleared tables, lanes in the cycle in which ``ins_open`` rises.
+     - R1, R2, "Where requests meet" rows 1 to 6, ``rec_close`` with no record
+   * - slice ``+test=stash +seed=7``
+     - Ten keys on one bucket pair fill both ways and the stash; the eleventh is dropped (flag 50). ``sl_full`` judged after each key against ``STASH_MARGIN``. ``STATUS`` read in the chunk. A stash margin of 9.
+     - Capacity step 2, ``STASH_MARGIN``
+   * - slice ``+test=limits +seed=8``
+     - Key limit 10 and offset limit 40 from the ring (flags 48 and 49, header bit 96). Writes while busy, two writes to one register, an offset limit above its maximum, a full margin of 0, every block taken before the offset limit, a key limit of 0.
+     - Capacity steps 2 and 3, R6 (slice part), ring write while busy
+   * - slice ``+test=full +seed=9``
+     - 128 keys and 1,024 offsets, then drops at both limits. ``sl_full`` must stay low at 100 keys and rise within 13 edges of the insert that crosses ``FULL_MARGIN``.
+     - Full slice, ``sl_full``, S5 (slice part)
+   * - slice ``+test=queue +seed=10``
+     - Two lanes a cycle to four keys fill the 16-entry queue; the close with both lanes, or with a pair, meets the full queue. Consistency check and flag 51. Normal traffic in between.
+     - R2, ``rec_close`` while a queue is full
+   * - slice ``+test=ring +seed=11``
+     - Reset values and field masks of all eight registers, writes to read-only and unmapped addresses, frames for other nodes with every kind of hop count, frames of nine and of five bytes. Ring reset in the middle of a write frame during a chunk, a frame in the first cycle after it, then the chunk's and the next chunk's limits.
+     - S4, R7 (ring reset alone), ring frame in the first cycle after a ring reset
+   * - slice ``+test=reset +seed=12``
+     - Core reset in mid-traffic with a ring read across it, lanes and a close during and in the first two cycles after it. Core reset in mid-stream with a slow receiver. Counters after each reset, then chunks that must start from cleared tables with the ring's limit.
+     - R7, R8 (slice part), core reset in the first cycle after
+   * - top ``workload``
+     - Evenly spread keys at two records a cycle until the block asks to close, three chunks. Prints ``records_per_cycle`` and gives the activity for power.
+     - Two records a cycle, S2
+   * - top ``full_chunk``
+     - 128 keys and 1,024 offsets in every slice, counters read before the close. Prints ``drain_cycles``.
+     - R5, full chunk
+   * - top ``hot_key``
+     - One key at two records a cycle until close, queue-full drops checked for consistency.
+     - R2
+   * - top ``back_to_back``
+     - Two chunks closed on request, records and ``rec_close`` outside a chunk, ``IDLE_DROPS`` and ``CHUNKS``.
+     - R3, records after the ``rec_close`` cycle
+   * - top ``threshold``
+     - Same-key pairs into one slice through the key and the offset threshold, closed at the latest cycle.
+     - R4, S5
+   * - top ``ring_regs``
+     - Every register, unmapped and odd frames, limits above their fields, a new seed and its traffic.
+     - S1, R6
+   * - top ``config_timing``
+     - Two writes to one limit in a chunk, writes timed onto the last cycle of a drain and just after.
+     - R6, ring write on the last cycle of a drain
+   * - top ``core_reset``
+     - Core reset in mid-traffic and in mid-drain, each followed by a record in the first cycle.
+     - R7, R8, S3
+   * - top ``ring_reset``
+     - Ring reset in mid-frame and mid-traffic with a frame in the first cycle, then both resets.
+     - S4, R7
+   * - top ``random``
+     - Random chunks, traffic, limits and close timing.
+     - Capacity rules, chunk handshake
+
+Every check was seen to fail on a bad input. We put a wrapper around the slice
+that loses lane 1, loses one posting word, flips a bit of a header's count,
+never marks the end word, holds ``sl_full`` low or high, holds ``sl_idle`` high,
+or flips a bit of every ring byte. Each fault failed at least one of the
+``collide``, ``full`` and ``ring`` runs.
+
+Not covered
+-----------
+
+* The bucket-write latency of 8 and 9 edges cannot be seen at the slice's ports
+  and is left to the RTL's assertion.
+* Scan and test mode are held off in both benches; the scan shift is checked by
+  its own script.
+* The model does not time queue-full drops; those runs are checked for
+  consistency, not word for word.
