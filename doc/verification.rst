@@ -27,9 +27,7 @@ the benches check consistency instead: an insert that met a full ingress queue
 must be missing whole from the stream, and the model is then given exactly the
 inserts that were stored and counts the rest as queue drops.
 
-The model was compared with an independent script on three chunks of random
-traffic with limit drops (3,182 words, all equal), and gives the same words in
-both simulators.
+The model gives the same words in both simulators.
 
 Slice bench
 -----------

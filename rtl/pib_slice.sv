@@ -154,7 +154,9 @@ module pib_slice #(
   // the clear. A ring word taken in the first cycle of ins_open still lands
   // before the first insert of the chunk is decided.
   assign chunk_start = ins_open & ~open_seen & intake_enable;
-  assign idle_now    = ~ins_open & ~insert_busy & drain_idle;
+  // open_seen covers the cycle after the close, before the insert side has
+  // registered it, so an empty chunk never shows a one-cycle idle.
+  assign idle_now    = ~ins_open & ~open_seen & ~insert_busy & drain_idle;
 
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
@@ -225,6 +227,7 @@ module pib_slice #(
   pib_insert_path u_insert (
     .clk            (clk),
     .rst_n          (insert_rst_n),
+    .scan_en        (scan_en),
     .intake_enable  (intake_enable),
     .ins_open       (ins_open),
     .ins_valid      (ins_valid),
