@@ -310,19 +310,21 @@ separated by at least one cycle with ``ring_i_valid`` low:
    * - 0
      - hop count
    * - 1
-     - operation: bit 0 is 1 for a write, 0 for a read; bit 6 is set by the node that finds the address unmapped; bit 7 is set by the node that executes the frame; bits 5:1 pass unchanged
-   * - 2
      - register address
+   * - 2
+     - operation: bit 0 is 1 for a write, 0 for a read; bit 6 is set by the selected node when the address is not in its map; bit 7 is set by the selected node; bits 5:1 pass unchanged
    * - 3 to 6
      - data, least significant byte first
 
 Each node forwards every byte with the hop count lowered by one (modulo 256).
-The node that receives a hop count of 0 executes the frame: a write takes the
-data into its register, a read replaces the four data bytes with the
-register's value as it stands when the address byte passes. Hop counts 0 to 3
-reach slices 0 to 3, 4 the top node and 5 to 8 slices 4 to 7. A frame shorter
-than seven bytes is forwarded but not executed. Bytes past the seventh are
-forwarded unchanged.
+The node that receives a hop count of 0 is the selected node and executes the
+frame: a write takes the data into its register after the seventh byte, a read
+replaces the data bytes with the register's value as it stands when the
+operation byte passes. Hop counts 0 to 3 reach slices 0 to 3, 4 the top node
+and 5 to 8 slices 4 to 7. A write frame shorter than seven bytes is forwarded
+but not executed, though its operation byte already carries bits 7 and 6. A
+short read frame has the data bytes that it carries replaced. Bytes past the
+seventh are forwarded unchanged.
 
 Slice registers:
 
@@ -428,7 +430,8 @@ Top registers:
 
 Bits outside a register's field read as 0 and are ignored on writes. A read of
 an unmapped address returns 0 and a write to one changes nothing; both set bit
-6 of the operation byte.
+6 of the operation byte. A write to a read-only register changes nothing and
+leaves bit 6 clear.
 
 The core side of each node keeps its own copy of the node's writable registers
 and uses only that copy. A ring write changes the register at once, and a read

@@ -1,22 +1,22 @@
 // Register ring node of the top: block identifier, hash seed and chunk counters.
 module pib_top_ring (
   // RING DOMAIN
-  input  logic          ring_clk,
-  input  logic          ring_rst_n,
-  input  logic          ring_i_valid,
-  input  logic [7:0]    ring_i_data,
-  output logic          ring_o_valid,
-  output logic [7:0]    ring_o_data,
+  input  logic                          ring_clk,
+  input  logic                          ring_rst_n,
+  input  logic                          ring_i_valid,
+  input  logic [7:0]                    ring_i_data,
+  output logic                          ring_o_valid,
+  output logic [7:0]                    ring_o_data,
 
   // CORE DOMAIN
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          core_idle,
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          core_idle,
   output logic [pib_pkg::SEED_BITS-1:0] seed,
-  output logic          cfg_pending,
-  input  logic [31:0]   count_chunks,
-  input  logic [31:0]   count_idle_drops,
-  input  logic [31:0]   count_records
+  output logic                          cfg_pending,
+  input  logic [31:0]                   count_chunks,
+  input  logic [31:0]                   count_idle_drops,
+  input  logic [31:0]                   count_records
 );
 
   localparam int SEED_WORDS = pib_pkg::SEED_WORDS;   // word w at address 0x40 + w
@@ -47,6 +47,7 @@ module pib_top_ring (
   logic        read_strobe;
   logic [7:0]  read_address;
   logic [31:0] read_data;
+  logic        address_mapped;
   logic        write_strobe;
   logic [7:0]  write_address;
   logic [31:0] write_data;
@@ -72,6 +73,7 @@ module pib_top_ring (
     .read_strobe   (read_strobe),
     .read_address  (read_address),
     .read_data     (read_data),
+    .address_mapped (address_mapped),
     .write_strobe  (write_strobe),
     .write_address (write_address),
     .write_data    (write_data)
@@ -108,6 +110,17 @@ module pib_top_ring (
   end
 
   // READ PORT
+  always_comb begin
+    if (read_address[7:6] == SEED_PAGE) begin
+      address_mapped = (read_address[5:0] < 6'(SEED_WORDS));
+    end else begin
+      case (read_address)
+        ID_ADDRESS, CHUNKS_ADDRESS, IDLE_DROPS_ADDRESS, RECORDS_ADDRESS: address_mapped = 1'b1;
+        default: address_mapped = 1'b0;
+      endcase
+    end
+  end
+
   always_comb begin
     read_data = 32'd0;
     if (read_address[7:6] == SEED_PAGE) begin

@@ -657,8 +657,8 @@ module pib_slice_tb;
                               output logic [7:0] frame [$]);
       frame.delete();
       frame.push_back(hop);
-      frame.push_back(operation);
       frame.push_back(address);
+      frame.push_back(operation);
       for (int b = 0; b < 4; b++) frame.push_back(data[8*b +: 8]);
     endfunction
 
@@ -673,16 +673,16 @@ module pib_slice_tb;
       if (reply.size() != 7) return;
       data_out = {reply[6], reply[5], reply[4], reply[3]};
       if (reply[0] !== hop - 8'd1) fail($sformatf("ring hop %02h left as %02h", hop, reply[0]));
-      if (reply[2] !== address) fail($sformatf("ring address %02h left as %02h", address, reply[2]));
+      if (reply[1] !== address) fail($sformatf("ring address %02h left as %02h", address, reply[1]));
       if (hop != 0) begin
-        if (reply[1] !== operation) fail($sformatf("forwarded operation %02h left as %02h", operation, reply[1]));
+        if (reply[2] !== operation) fail($sformatf("forwarded operation %02h left as %02h", operation, reply[2]));
         if (data_out !== data) fail($sformatf("forwarded data %08h left as %08h", data, data_out));
         return;
       end
       expected_operation = operation | 8'h80 | (mapped(address) ? 8'h00 : 8'h40);
-      if (reply[1] !== expected_operation) begin
+      if (reply[2] !== expected_operation) begin
         fail($sformatf("operation %02h at address %02h executed as %02h, expected %02h",
-                       operation, address, reply[1], expected_operation));
+                       operation, address, reply[2], expected_operation));
       end
       if (operation[0]) begin
         if (data_out !== data) fail($sformatf("write data %08h left as %08h", data, data_out));
@@ -1336,7 +1336,7 @@ module pib_slice_tb;
       frame_bytes(8'h00, 8'h01, OFFSET_LIMIT, 32'd99, frame);
       frame = frame[0:4];
       ring_transfer(frame, reply);
-      if (reply.size() != 5 || reply[0] !== 8'hFF || reply[2] !== OFFSET_LIMIT) begin
+      if (reply.size() != 5 || reply[0] !== 8'hFF || reply[1] !== OFFSET_LIMIT) begin
         fail("short frame not passed on");
       end
       check_writable();
