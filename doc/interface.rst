@@ -269,8 +269,10 @@ written above its maximum acts as the maximum.
 The slice reports ``sl_full`` when, counting every insert that has reached it
 but is not yet stored as if it brought a new key, a new block and all its
 offsets, fewer than ``FULL_MARGIN`` keys, blocks or offsets remain under the
-limits, or when ``STASH_MARGIN`` or more stash entries are used. ``sl_full``
-stays high until the slice has sent its stream. The default ``FULL_MARGIN`` of
+limits, or when ``STASH_MARGIN`` or more stash entries are used. Because a
+queued insert counts as a new key, a slice at its key limit raises ``sl_full``
+on the next insert even with a margin of 0. ``sl_full`` stays high until the
+slice has sent its stream. The default ``FULL_MARGIN`` of
 26 covers every record that a compliant engine can still send after the
 reservation that crosses it (see the plan, Capacity and close), so no record is
 dropped at a limit unless the ring lowers the margin.

@@ -209,9 +209,14 @@ has arrived. After a ring reset the map returns to its defaults and the core
 takes them at its next idle. Every node drops bytes after its ring reset until it
 sees a gap, so a frame cut by the reset is never executed.
 
-A word crossing takes about five ring cycles, so a full transfer of the top's 38
-seed words and 3 other words takes about 1.7 us, which a core reset adds before
-``cap_ready`` rises.
+The core takes a word only after it has seen the request for 8 cycles. The top
+raises ``cap_ready`` about 5 edges before ``ins_open`` reaches a slice, and the
+wait keeps a word that arrives in that window from changing a slice's limits
+under the chunk's first records. Words cross one every 7 ring cycles (56 ns), so
+the top's 38 seed words take about 2.1 us after a core reset before
+``cap_ready`` rises, and a slice's 4 words about 230 ns. A core reset during a
+transfer costs at most one repeated word, since the ring clock is more than three
+times slower than ``clk``.
 
 Resets
 ------
