@@ -6,6 +6,7 @@ module pib_ins_queue
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push_first,   // set whenever push_second is
   input  logic             push_second,
   input  logic [WIDTH-1:0] first_data,
@@ -15,7 +16,9 @@ module pib_ins_queue
   output logic [4:0]       count
 );
 
-  localparam int PTR_W = $clog2(QUEUE_DEPTH);
+  localparam int PTR_W   = $clog2(QUEUE_DEPTH);
+  localparam int GROUP_W = 64;
+  localparam int GROUPS  = (WIDTH + GROUP_W - 1) / GROUP_W;
 
   logic [WIDTH-1:0]       entry [QUEUE_DEPTH];
   logic [PTR_W-1:0]       write_ptr;
@@ -50,14 +53,32 @@ module pib_ins_queue
   assign even_data     = write_ptr[0] ? second_data : first_data;
   assign odd_data      = write_ptr[0] ? first_data : second_data;
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i += 2) begin : g_pair
-    always_ff @(posedge clk) begin
-      if (load[i]) begin
-        entry[i] <= even_data;
+  // Each entry is split into gated groups of at most 64 flops, which keeps
+  // the load on every gate's clock output within its drive.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic [WIDTH-1:0] fill;
+
+    assign fill = (i % 2 == 0) ? even_data : odd_data;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      localparam int LOW  = g * GROUP_W;
+      localparam int HIGH = (LOW + GROUP_W < WIDTH) ? LOW + GROUP_W - 1 : WIDTH - 1;
+
+      logic            group_clk;
+      logic [HIGH:LOW] bits;
+
+      pib_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load[i]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        bits <= fill[HIGH:LOW];
       end
-      if (load[i+1]) begin
-        entry[i+1] <= odd_data;
-      end
+
+      assign entry[i][HIGH:LOW] = bits;
     end
   end
 

@@ -6,6 +6,7 @@ module pib_ins_stash
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                clear,
 
   // LOOKUP
@@ -43,17 +44,39 @@ module pib_ins_stash
   end
 
   // ENTRIES
+  // A key is written only with its first state, so the two fields of an
+  // entry have gates of their own.
   for (genvar e = 0; e < STASH_SLOTS; e++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (alloc && alloc_entry[e]) begin
-        key[e] <= alloc_key;
-      end
-      if (state_write[e]) begin
-        state[e] <= state_data;
-      end
+    logic               key_clk;
+    logic               state_clk;
+    logic [KEY_W-1:0]   entry_key;
+    logic [STATE_W-1:0] entry_state;
+
+    pib_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (alloc & alloc_entry[e]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    pib_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (state_write[e]),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      entry_key <= alloc_key;
     end
 
-    assign hit[e] = valid[e] && key[e] == lookup_key;
+    always_ff @(posedge state_clk) begin
+      entry_state <= state_data;
+    end
+
+    assign key[e]   = entry_key;
+    assign state[e] = entry_state;
+    assign hit[e]   = valid[e] && key[e] == lookup_key;
   end
 
   // FREE ENTRIES

@@ -4,6 +4,7 @@ module pib_insert_path
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        intake_enable,
 
   // DISPATCH
@@ -212,6 +213,7 @@ module pib_insert_path
   ) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push_first  (push_first),
     .push_second (push_second),
     .first_data  (first_push),
@@ -495,6 +497,7 @@ module pib_insert_path
   pib_ins_slots u_slots0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (clear),
     .read_index (l_insert.index[IDX_W-1:0]),
     .used       (used0),
@@ -505,6 +508,7 @@ module pib_insert_path
   pib_ins_slots u_slots1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (clear),
     .read_index (l_insert.index[2*IDX_W-1:IDX_W]),
     .used       (used1),
@@ -517,6 +521,7 @@ module pib_insert_path
   ) u_stash (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (clear),
     .lookup_key  (l_insert.key),
     .hit         (stash_hit),
@@ -668,6 +673,7 @@ module pib_insert_path
 
   pib_ins_links u_links (
     .clk         (clk),
+    .scan_en     (scan_en),
     .write       (w_link),
     .write_block (w_link_block),
     .write_next  (w_link_next),
