@@ -63,6 +63,8 @@
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/pib_model_pkg.sv",
       "tb/kokum_pib_tb_pkg.sv",
+      "tb/kokum_pib_tb_engine.sv",
+      "tb/kokum_pib_tb_ring.sv",
       "tb/kokum_pib_tb.sv"
     ],
     "inc": [],
@@ -70,7 +72,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=full_chunk +seed=2",
+      "+test=hot_key +seed=3",
+      "+test=threshold +seed=5",
+      "+test=ring_regs +seed=6",
+      "+test=config_timing +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=random +seed=25",
+      "+test=random +seed=28"
     ]
   },
   "spec": "doc/interface.rst",
