@@ -1,0 +1,2 @@
+# The constraints' own reading, without the sign-off factors.
+set_signoff_aim -off
