@@ -1,0 +1,45 @@
+# FLOORPLAN
+set slice_count       8
+set slice_gap         3.456     ;# between slices and at both ends, for the ring and power
+set channel_height    12.0      ;# north and south channels, the most the plan allows
+set macro_halo        0.54
+set hash_span         500.0     ;# centre of the north channel that holds the hash
+set hash_density      100       ;# percent; 100 sets no cap
+set tap_distance      25.0
+set tap_cell          TAPCELL_ASAP7_75t_L
+
+# PINS
+set north_pins {rec_* cap_* clk rst_n}
+set north_span 240.0
+set south_pins {post_*}
+set south_span 240.0
+set west_pins  {ring_clk ring_rst_n ring_i_* scan_en test_mode scan_in*}
+set east_pins  {ring_o_* scan_out*}
+
+# POWER MESH
+set mesh_width        1.4
+set mesh_pitch        21.6      ;# four M6 strap pitches
+set strap_pitch       5.4       ;# M5 and M6, as in the slice
+
+# SCAN
+# Bits 4s+c belong to the slices, whose chains are already stitched; the top
+# stitches its own flops into bits 32 to 37.
+set scan_enable_port scan_en
+set scan_output_port scan_out
+set scan_chains {
+  {clk      scan_in[32] scan_out[32]}
+  {clk      scan_in[33] scan_out[33]}
+  {clk      scan_in[34] scan_out[34]}
+  {clk      scan_in[35] scan_out[35]}
+  {clk      scan_in[36] scan_out[36]}
+  {ring_clk scan_in[37] scan_out[37]}
+}
+set scan_never_last {*stage1*}
+set scan_chain_limit 2000
+
+# PLACEMENT
+set place_density     0.60
+set setup_margin      20        ;# ps kept at placement for the capacitance that the kit update adds
+set repair_rounds     2         ;# a second round on legal places mends the long channel wires
+set routing_layers    M2-M7
+set clock_layers      M4-M7

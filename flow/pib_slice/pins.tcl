@@ -1,0 +1,23 @@
+# North and south pins on M5, west and east pins on M4. Ring and scan pins stay
+# above the macro columns at both side edges.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc column_top {names} {
+  set top 0.0
+  foreach name $names {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set top [expr {max($top, double([$box yMax]) / [[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+  return $top
+}
+set west_floor [expr {[column_top {u_key_ram0.u_ram u_state_ram0.u_ram}] + $macro_halo + 1.0}]
+set east_floor [expr {[column_top {u_sort_ram.u_ram u_offset_ram3.u_ram}] + $macro_halo + 1.0}]
+set top_edge [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set east_channel_west [expr {$column3 + $narrow_width}]
+
+set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:0-$column3
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$east_channel_west-$column4
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$west_floor-$top_edge
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$east_floor-$top_edge
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks

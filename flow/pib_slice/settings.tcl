@@ -1,0 +1,34 @@
+# FLOORPLAN
+set core_width        121.014   ;# 2241 sites, eight slices and their gaps fill the strip
+set min_core_height   134.0     ;# tallest macro column, and room above it for the east pins
+set target_utilization 0.53
+set placement_growth  0.010     ;# share of cell area that repair adds at placement
+set west_channel      32.0      ;# logic between the two bucket-table columns
+set macro_halo        1.0
+set pin_side_keepout  1.5       ;# extra room in front of the SRAM pin edges
+set tap_distance      25.0
+set tap_cell          TAPCELL_ASAP7_75t_L
+
+# PINS
+set north_pins {ins_* sl_* clk rst_n}
+set south_pins {pst_*}
+set west_pins  {ring_clk ring_rst_n ring_i_* scan_en test_mode scan_in*}
+set east_pins  {ring_o_* scan_out*}
+
+# SCAN
+set scan_enable_port scan_en
+set scan_output_port scan_out
+set scan_chains {
+  {clk      scan_in[0] scan_out[0]}
+  {clk      scan_in[1] scan_out[1]}
+  {clk      scan_in[2] scan_out[2]}
+  {ring_clk scan_in[3] scan_out[3]}
+}
+set scan_never_last {*stage1*}
+
+# PLACEMENT
+set place_density     0.55
+set setup_margin      20        ;# ps kept at placement for the capacitance that the kit update adds
+set repair_rounds     1
+set routing_layers    M2-M6
+set clock_layers      M4-M6
