@@ -219,7 +219,8 @@ module kokum_pib (
     .cfg_pending      (cfg_pending),
     .count_chunks     (count_chunks),
     .count_idle_drops (count_idle_drops),
-    .count_records    (count_records)
+    .count_records    (count_records),
+    .scan_en          (scan_en)
   );
 
   assign ring_valid[0] = ring_i_valid;

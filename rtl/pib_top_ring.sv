@@ -16,7 +16,10 @@ module pib_top_ring (
   output logic                          cfg_pending,
   input  logic [31:0]                   count_chunks,
   input  logic [31:0]                   count_idle_drops,
-  input  logic [31:0]                   count_records
+  input  logic [31:0]                   count_records,
+
+  // TEST
+  input  logic                          scan_en
 );
 
   localparam int SEED_WORDS = pib_pkg::SEED_WORDS;   // word w at address 0x40 + w
@@ -80,20 +83,34 @@ module pib_top_ring (
   );
 
   // RING SEED MAP
-  always_ff @(posedge ring_clk) begin
-    for (int w = 0; w < SEED_WORDS; w++) begin
-      if (!ring_rst_n) begin
-        ring_seed[32*w +: 32] <= SEED_RESET[32*w +: 32];
-      end else if (ring_written[w]) begin
-        ring_seed[32*w +: 32] <= write_data;
-      end
-    end
-  end
-
   always_comb begin
     for (int w = 0; w < SEED_WORDS; w++) begin
       ring_written[w] = write_strobe && (write_address == {SEED_PAGE, 6'(w)});
     end
+  end
+
+  // A word's gate also opens during the ring reset, so that the word still
+  // loads its default seed.
+  for (genvar w = 0; w < SEED_WORDS; w++) begin : g_ring_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    pib_clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (ring_written[w] | !ring_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!ring_rst_n) begin
+        word <= SEED_RESET[32*w +: 32];
+      end else begin
+        word <= write_data;
+      end
+    end
+
+    assign ring_seed[32*w +: 32] = word;
   end
 
   // One seed word mux serves the frame reads and the transfer to the core.
@@ -159,12 +176,22 @@ module pib_top_ring (
   // CORE SEED COPY
   // No reset: every word is sent again after a core reset before the block
   // opens a chunk.
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < SEED_WORDS; w++) begin
-      if (core_write[w]) begin
-        seed[32*w +: 32] <= core_value;
-      end
+  for (genvar w = 0; w < SEED_WORDS; w++) begin : g_core_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    pib_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (core_write[w]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= core_value;
     end
+
+    assign seed[32*w +: 32] = word;
   end
 
   // COUNTERS TO RING
