@@ -1,6 +1,6 @@
 // One slice of the posting index: bucket table, offset store, sorter and walker.
 module pib_slice #(
-  parameter int POST_BUF_DEPTH = 8
+  parameter int POST_BUF_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
