@@ -46,6 +46,9 @@ The monitors check in every cycle:
   rate set per chunk;
 * ``sl_idle`` low from the third cycle after ``ins_open`` rises until the end
   word, and low in the first cycle after a core reset;
+* ``sl_idle``, once high, high until ``ins_open`` rises, except in the 200 ns
+  after a ring write frame or a ring reset, when the slice may lower it to take
+  the register;
 * ``sl_full`` never high while every margin is met, counting inserts of the last
   24 cycles as new keys, and once high, high until the end word;
 * ``ring_o_valid`` low during a ring reset, and no byte of a dropped frame
@@ -84,10 +87,10 @@ named by ``+test``.
      - A new key twice one cycle apart, three times back to back, two new keys on one way-0 bucket one cycle apart and in one cycle, a third key to the stash, a key to the stash and again one cycle later, pairs, extreme keys for the unsigned order. Close with both lanes valid, an empty chunk, the same keys again on cleared tables, lanes in the cycle in which ``ins_open`` rises.
      - R1, R2, "Where requests meet" rows 1 to 6, ``rec_close`` with no record
    * - slice ``+test=stash +seed=7``
-     - Ten keys on one bucket pair fill both ways and the stash; the eleventh is dropped (flag 50). ``sl_full`` judged after each key against ``STASH_MARGIN``. ``STATUS`` read in the chunk. A stash margin of 9.
+     - Ten keys on one bucket pair fill both ways and the stash; the eleventh is dropped (flag 50). With the stash full, a new key whose way-1 bucket is taken is stored in its free way-0 bucket. ``sl_full`` judged after each key against ``STASH_MARGIN``. ``STATUS`` read in the chunk. A stash margin of 9.
      - Capacity step 2, ``STASH_MARGIN``
    * - slice ``+test=limits +seed=8``
-     - Key limit 10 and offset limit 40 from the ring (flags 48 and 49, header bit 96). Writes while busy, two writes to one register, an offset limit above its maximum, a full margin of 0, every block taken before the offset limit, a key limit of 0.
+     - Key limit 10 and offset limit 36 from the ring (flags 48 and 49, header bit 96). The limit has bits 0, 1, 3 and 4 clear, so the drop moves if one of them is held high. Writes while busy, two writes to one register, an offset limit above its maximum, a full margin of 0, every block taken before the offset limit, a key limit of 0.
      - Capacity steps 2 and 3, R6 (slice part), ring write while busy
    * - slice ``+test=full +seed=9``
      - 128 keys and 1,024 offsets, then drops at both limits. ``sl_full`` must stay low at 100 keys and rise within 13 edges of the insert that crosses ``FULL_MARGIN``.
@@ -96,10 +99,10 @@ named by ``+test``.
      - Two lanes a cycle to four keys fill the 16-entry queue; the close with both lanes, or with a pair, meets the full queue. Consistency check and flag 51. Normal traffic in between.
      - R2, ``rec_close`` while a queue is full
    * - slice ``+test=ring +seed=11``
-     - Reset values and field masks of all eight registers, writes to read-only and unmapped addresses, frames for other nodes with every kind of hop count, frames of nine and of five bytes. Ring reset in the middle of a write frame during a chunk, a frame in the first cycle after it, then the chunk's and the next chunk's limits.
+     - Reset values and field masks of all eight registers, writes to read-only and unmapped addresses, frames for other nodes with every kind of hop count, frames of nine and of five bytes. Ring reset in the middle of a write frame during a chunk, a frame in the first cycle after it, then the chunk's and the next chunk's limits. A ring reset of 300 ns during which ``KEYS`` goes from 3 to 6, then three reads of ``KEYS`` right after it, each of which must give 0 or 6.
      - S4, R7 (ring reset alone), ring frame in the first cycle after a ring reset
    * - slice ``+test=reset +seed=12``
-     - Core reset in mid-traffic with a ring read across it, lanes and a close during and in the first two cycles after it. Core reset in mid-stream with a slow receiver. Counters after each reset, then chunks that must start from cleared tables with the ring's limit.
+     - Core reset in mid-traffic with a ring read across it, lanes and a close during and in the first two cycles after it. Core reset in mid-stream with a slow receiver. Core reset in an idle slice with all four writable registers away from their reset values, then a chunk whose stream and ``sl_full`` show each of them. Counters after each reset, then chunks that must start from cleared tables with the ring's limit.
      - R7, R8 (slice part), core reset in the first cycle after
    * - top ``workload``
      - Evenly spread keys at two records a cycle until the block asks to close, three chunks. Prints ``records_per_cycle`` and gives the activity for power.
@@ -138,11 +141,38 @@ never marks the end word, holds ``sl_full`` low or high, holds ``sl_idle`` high,
 or flips a bit of every ring byte. Each fault failed at least one of the
 ``collide``, ``full`` and ``ring`` runs.
 
+The checks added for sign-off mutants were each seen to fail on a copy of the
+RTL that carries the mutant, and to pass on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Failing runs and check
+   * - core copy of ``OFFSET_LIMIT`` bit 3 held high
+     - ``limits`` and ``reset``: counters and stream at offset limits of 36 and 20
+   * - slot check without the way-0 bucket
+     - ``stash``: the key with a free way-0 bucket is dropped
+   * - ``need_all`` synchronizer inverted in the ring node
+     - every run that idles between chunks: ``sl_idle`` falls with no ring write; ``reset``: ``sl_idle`` never rises after the core reset while idle
+   * - counter snapshot kept from before a ring reset
+     - ``ring``: ``KEYS`` reads 3 right after the ring reset
+
 Not covered
 -----------
 
 * The bucket-write latency of 8 and 9 edges cannot be seen at the slice's ports
   and is left to the RTL's assertion.
+* The stream's word rate is not checked. The interface allows idle cycles
+  between words and bounds only the trailer, at 10,000 cycles after the close.
+  A walker that fetches one list ahead instead of three sends the same words,
+  and a full slice's end word then leaves 4,781 cycles after the close instead
+  of 4,527.
+* A drain that holds its clear for a second cycle instead of passing through
+  its finish state reaches idle in the same cycle. The extra clear can only
+  meet lanes that arrive before ``sl_idle`` rises, which the top never sends,
+  so no port shows it.
 * Scan and test mode are held off in both benches; the scan shift is checked by
   its own script.
 * The model does not time queue-full drops; those runs are checked for

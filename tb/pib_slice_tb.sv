@@ -239,6 +239,8 @@ module pib_slice_tb;
   bit                   first_after_reset = 0;
   realtime              ring_tick_time    = -1.0;
   bit                   idle_full_ok      = 0;     // a value since the last open makes an empty slice full
+  bit                   idle_watch        = 0;     // sl_idle was high with no reason to fall
+  realtime              ring_write_time   = -1.0e6;  // last ring write frame or ring reset
 
   // CORE DOMAIN MONITOR
   // Monitors sample at the rising edges, as a receiver registers the ports, and the stimulus
@@ -249,6 +251,7 @@ module pib_slice_tb;
     if (!pins.rst_n) begin
       reset_cycles++;
       buffer_words = 0;
+      idle_watch   = 0;
       pins.pst_credit <= 1'b0;
       if (checks_on && reset_cycles > 2 && pins.pst_valid) fail("pst_valid high during core reset");
     end else begin
@@ -298,6 +301,15 @@ module pib_slice_tb;
       end
     end
 
+    // Idle holds until the next chunk opens. A ring write or ring reset may lower sl_idle
+    // until the slice has taken the register, so 200 ns after one are left unjudged.
+    if (chunk_state == CHUNK_IDLE && !pins.ins_open && $realtime - ring_write_time > 200.0) begin
+      if (idle_watch && !pins.sl_idle) fail("sl_idle fell in an idle slice with no ring write");
+      idle_watch = pins.sl_idle;
+    end else begin
+      idle_watch = 0;
+    end
+
     // An idle, empty slice asks for no close unless its registers make it full when empty.
     if (chunk_state == CHUNK_IDLE && pins.sl_idle && pins.sl_full && !idle_full_ok) begin
       fail("sl_full high in an idle slice");
@@ -307,8 +319,12 @@ module pib_slice_tb;
   // RING DOMAIN MONITOR
 
   always @(posedge ring_clk) begin
-    if (!pins.ring_rst_n) ring_reset_cycles++;
-    else ring_reset_cycles = 0;
+    if (!pins.ring_rst_n) begin
+      ring_reset_cycles++;
+      ring_write_time = $realtime;
+    end else begin
+      ring_reset_cycles = 0;
+    end
     if (ring_checks_on) begin
       if (!pins.ring_rst_n && ring_reset_cycles > 2 && pins.ring_o_valid) fail("ring_o_valid high during ring reset");
       if (ring_quiet && pins.ring_o_valid) fail("ring byte passed on where it should have been dropped");
@@ -632,8 +648,11 @@ module pib_slice_tb;
 
     // Sends one frame; a node is one register stage, so each byte leaves one cycle later.
     task ring_transfer(input logic [7:0] frame [$], output logic [7:0] reply [$]);
+      bit write;
       ring_align();
       reply.delete();
+      write = frame.size() > 2 && frame[2][0];
+      if (write) ring_write_time = $realtime;
       for (int k = 0; k <= frame.size(); k++) begin
         if (k < frame.size()) begin
           pins.ring_i_valid = 1'b1;
@@ -650,6 +669,7 @@ module pib_slice_tb;
           fail("ring_o_valid high after the frame");
         end
       end
+      if (write) ring_write_time = $realtime;
     endtask
 
     function void frame_bytes(input logic [7:0] hop, input logic [7:0] operation,
@@ -1024,12 +1044,15 @@ module pib_slice_tb;
     task test_stash();
       logic [63:0] key [12];
       logic [63:0] side;
+      logic [63:0] spare;
       for (int k = 0; k < 12; k++) begin
         key[k] = random_key();
         force_index(key[k], 8'h33, 8'hC4);
       end
       side = random_key();
       force_index(side, 8'h33, 8'h10);
+      spare = random_key();
+      force_index(spare, 8'h5D, 8'hC4);
 
       // New keys one at a time, with sl_full judged both ways while the slice is quiet
       open_chunk();
@@ -1038,8 +1061,14 @@ module pib_slice_tb;
         check_full_quiet($sformatf("stash key %0d", k));
       end
       present(single(side), no_lane(), 0);
+
+      // With the stash full, a new key whose way-1 bucket is taken still finds way 0 free
+      present(single(spare), no_lane(), 0);
+      idle(12);
+      check_open_counters();
       for (int k = 0; k < 12; k++) present(single(key[k]), no_lane(), 0);
       present(paired(key[9]), no_lane(), 0);
+      present(single(spare), no_lane(), 0);
       idle(20);
       check_open_counters();
       close_chunk(single(key[5]), single(key[11]));
@@ -1067,9 +1096,10 @@ module pib_slice_tb;
         force_index(key[k], 8'(k), 8'(k + 100));
       end
 
-      // Key and offset limits set on the ring while idle
+      // Key and offset limits set on the ring while idle. The offset limit has bits 0, 1, 3
+      // and 4 clear, so a limit bit that the core copy holds high moves the drop.
       ring_write(KEY_LIMIT, 10);
-      ring_write(OFFSET_LIMIT, 40);
+      ring_write(OFFSET_LIMIT, 36);
       check_writable();
       settle();
       credit_percent = 60;
@@ -1095,7 +1125,7 @@ module pib_slice_tb;
       idle(20);
       check_open_counters();
       close_chunk(single(key[2]), single(key[30]));
-      finish_chunk("limits 10 and 40");
+      finish_chunk("limits 10 and 36");
       check_counters(0, 0);
 
       // Limits of 20 keys and 2047 offsets, which acts as 1024. With no margin sl_full stays low
@@ -1401,6 +1431,32 @@ module pib_slice_tb;
       close_chunk(no_lane(), no_lane());
       finish_chunk("after ring reset");
       check_counters(0, 0);
+
+      // Counters read right after a long ring reset in which the count went from 3 to 6. The
+      // count changed over 200 ns before the reset ends, so a read gives the reset value or 6.
+      open_chunk();
+      for (int k = 8; k < 11; k++) present(single(key[k]), no_lane(), 0);
+      idle(250);
+      ring_align();
+      pins.ring_rst_n = 1'b0;
+      ring_wait(4);
+      for (int k = 11; k < 14; k++) present(single(key[k]), no_lane(), 0);
+      idle(300);
+      ring_align();
+      pins.ring_rst_n = 1'b1;
+      for (int a = 0; a < 4; a++) ring_register[a] = reset_value(8'(a));
+      ring_wait(2);
+      for (int read = 0; read < 3; read++) begin
+        ring_read(KEYS, value);
+        if (value !== 32'd0 && value !== 32'd6) begin
+          fail($sformatf("KEYS read %0d right after a ring reset, 0 or 6 expected", value));
+        end
+      end
+      idle(250);
+      ring_expect(KEYS, 6);
+      close_chunk(no_lane(), no_lane());
+      finish_chunk("counters after a ring reset");
+      check_counters(0, 0);
     endtask
 
     // Cycles of dispatch during and right after a core reset, none of which may be taken.
@@ -1470,6 +1526,54 @@ module pib_slice_tb;
       random_traffic(pool, 150);
       finish_chunk("after core reset in the stream");
       check_counters(0, 0);
+
+      // Core reset alone in an idle slice; every writable register must be taken again
+      ring_write(KEY_LIMIT, 12);
+      ring_write(OFFSET_LIMIT, 20);
+      ring_write(FULL_MARGIN, 4);
+      ring_write(STASH_MARGIN, 1);
+      settle();
+      idle($urandom_range(150));
+      core_reset(8);
+      wait_idle();
+      check_zero_counters();
+      check_writable();
+      registers_taken();
+      ring_write(KEY_LIMIT, 128);
+      ring_write(OFFSET_LIMIT, 1024);
+      ring_write(FULL_MARGIN, 26);
+      ring_write(STASH_MARGIN, 4);
+      settle();
+    endtask
+
+    // A chunk whose outcome shows all four limits: the third key on one bucket pair goes to the
+    // stash (stash margin 1), twelve keys under a margin of 4, then the offset limit of 20.
+    task registers_taken();
+      logic [63:0] key [15];
+      for (int k = 0; k < 15; k++) begin
+        key[k] = random_key();
+        force_index(key[k], (k < 3) ? 8'hE1 : 8'(k), (k < 3) ? 8'hE2 : 8'(k + 40));
+      end
+      open_chunk();
+      for (int k = 0; k < 3; k++) begin
+        present(single(key[k]), no_lane(), 0);
+        idle(1);
+      end
+      check_full_quiet("stash margin 1 after core reset");
+      for (int k = 3; k < 15; k++) begin
+        present(single(key[k]), no_lane(), 0);
+        idle(1);
+      end
+      check_full_quiet("full margin 4 after core reset");
+      for (int m = 0; m < 5; m++) begin
+        present(paired(key[m]), no_lane(), 0);
+        idle(1);
+      end
+      idle(20);
+      check_open_counters();
+      close_chunk(no_lane(), no_lane());
+      finish_chunk("limits taken after core reset");
+      check_counters(0, 0);
     endtask
 
     // Random traffic into the open chunk without the close.
@@ -1488,12 +1592,14 @@ module pib_slice_tb;
   // sustain key           the same to one key, a third of the inserts pairs
   // sustain bucket        the same to ten keys on one bucket pair and the stash
   // collide               forwarding between back-to-back inserts, shared buckets, empty chunk
-  // stash                 stash fill, no-slot drop, stash margin, STATUS
+  // stash                 stash fill, no-slot drop, way 0 free with a full stash, stash margin, STATUS
   // limits                key, offset and block limits, writes while busy, header bit 96
   // full                  128 keys and 1,024 offsets, sl_full rise and hold, limit drops
   // queue                 close on a full ingress queue, recovery
-  // ring                  every register, forwarding, frame lengths, ring reset in a frame
-  // reset                 core reset in traffic and in the stream, first-cycle accesses
+  // ring                  every register, forwarding, frame lengths, ring reset in a frame,
+  //                       counters read right after a long ring reset
+  // reset                 core reset in traffic, in the stream and while idle, first-cycle
+  //                       accesses, all four limits taken again
 
   initial begin
     slice_bench bench;
