@@ -180,8 +180,13 @@ module pib_cfg_push #(
   assign cfg_pending = need_all || pending_seen || request_seen;
 
   // Copies change only while pending
+  // The check waits for a first reset, so a random power-up state is not judged.
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n && (|core_write)) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && (|core_write)) begin
       assert (cfg_pending);
     end
   end

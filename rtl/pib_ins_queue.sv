@@ -86,8 +86,13 @@ module pib_ins_queue
   assign head = entry[read_ptr];
 
   // CHECKS
+  // The check waits for a first reset, so a random power-up state is not judged.
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       a_count_bound: assert (count <= 5'(QUEUE_DEPTH));
     end
   end
