@@ -65,9 +65,9 @@ for {set bit 0} {$bit < 38} {incr bit} {
     lappend core_scan_out "scan_out\[$bit\]"
   }
 }
-set_input_delay {*}$core -max 0 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring -max 3600 [get_ports $ring_scan_in]
 set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]

@@ -80,7 +80,7 @@ Top ports
      - 3.0 ns in and out
    * - ``scan_in``, ``scan_out`` (chains on ``clk``)
      - ``clk``
-     - 0 ps in and out
+     - 100 ps in and out
      - 3.0 ns in and out
    * - ``scan_in``, ``scan_out`` (chains on ``ring_clk``)
      - ``ring_clk``
@@ -98,7 +98,7 @@ Top ports
 The minimum delay is 0 on every clocked port, so hold is checked with no credit
 for the far end's clock-to-output. The specification gives no budget for the scan
 ports in ``func``, where nothing outside reads them. We time them anyway, with
-no outside delay, so that no port needs an exception: the chains of slices 0 to
+100 ps outside, so that no port needs an exception: the chains of slices 0 to
 3 leave on the west edge and those of slices 4 to 7 on the east edge, and up to
 500 um of channel wire from slice 3 or 4 must fit in the period. The top's
 sign-off configuration holds the SDC to that figure.
@@ -185,7 +185,7 @@ and slice 7, and where ``ring_rst_n`` runs from the west end to slice 7 (about 1
 
 Scan ports connect straight to top ports on the west edge (slices 0 to 3) or the
 east edge (slices 4 to 7), up to 500 um from a slice pin (about 370 ps with
-derate). In ``func`` that wire and the top's 0 ps give the slice 550 ps, and a ring chain gets the ring budget of 4.4 ns. In
+derate). In ``func`` that wire and the top's 100 ps give the slice 550 ps, and a ring chain gets the ring budget of 4.4 ns. In
 ``shift`` every slice port gets 3.5 ns, which is the top's 3.0 ns plus the wire
 rounded up. ``scan_en`` gets 4.0 ns, because its tree spans the strip.
 

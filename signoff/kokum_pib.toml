@@ -21,8 +21,8 @@ sdc = ["constraints/kokum_pib.shift.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # MACROS
 # The slice is timed by its own views at every corner, each written in a
