@@ -2,10 +2,14 @@
 # stage has a stamp that holds a hash of its inputs, and the stamp is only
 # rewritten when that hash differs, so dates alone never start a stage.
 
-B := build
+B ?= build
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# A missing input fails the hash of its stamp, so recipes run with pipefail.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 
 include tools/tools.mk
 
@@ -22,34 +26,43 @@ export DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
 RAMS := fakeram_256x64 fakeram7_256x32 fakeram_256x128
 
 # LEVELS
-LEVELS   := pib_slice kokum_pib
-RTL_ALL  := rtl/pib_pkg.sv $(filter-out rtl/pib_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-VIEWS    := $(B)/pib_slice/views
-RESETS   := rst_n ring_rst_n
+# Each level reads the files of its design description that its own logic
+# reaches. The slice is a black box at the top, read for its ports alone, so
+# a change inside the slice reaches the top only through the slice's views.
+LEVELS    := pib_slice kokum_pib
+VIEWS     := $(B)/pib_slice/views
+VIEWS_SDC := constraints/pib_slice.views.sdc
+RESETS    := rst_n ring_rst_n
 SCAN_ENABLE_PORT := scan_en
 SCAN_OUT_PORT    := scan_out
 
-RTL_pib_slice           := $(RTL_ALL)
+RTL_pib_slice           := $(shell tclsh flow/rtl_files.tcl pib_slice)
 SDC_pib_slice           := constraints/pib_slice.func.sdc
 BLACKBOXES_pib_slice    :=
+SYNTH_LIBS_pib_slice     = $(MACRO_LIBS_SS_pib_slice)
 MACRO_LEFS_pib_slice    := $(RAMS:%=$(PLATFORM_DIR)/lef/%.lef)
 MACRO_LIBS_SS_pib_slice := $(RAMS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 MACRO_LIBS_TT_pib_slice := $(MACRO_LIBS_SS_pib_slice)
 MACRO_LIBS_FF_pib_slice := $(MACRO_LIBS_SS_pib_slice)
 
-RTL_kokum_pib           := $(RTL_ALL)
+RTL_kokum_pib           := $(shell tclsh flow/rtl_files.tcl kokum_pib pib_slice)
 SDC_kokum_pib           := constraints/kokum_pib.func.sdc
 BLACKBOXES_kokum_pib    := pib_slice
+SYNTH_LIBS_kokum_pib    :=
 MACRO_LEFS_kokum_pib    := $(VIEWS)/pib_slice.lef
 MACRO_LIBS_SS_kokum_pib := $(VIEWS)/pib_slice_ss.lib
 MACRO_LIBS_TT_kokum_pib := $(VIEWS)/pib_slice_tt.lib
 MACRO_LIBS_FF_kokum_pib := $(VIEWS)/pib_slice_ff.lib
 
+$(foreach level,$(LEVELS),$(if $(RTL_$(level)),,\
+  $(error no RTL files for $(level) from designs/$(level).json)))
+
 LEVEL_ENV = DESIGN_TOP=$* LEVEL_OUT=$(B)/$* LEVEL_NETLIST=$(B)/$*/synth/$*.v \
             LEVEL_SDC=$(SDC_$*) MACRO_LEFS="$(MACRO_LEFS_$*)" \
             MACRO_LIBS_SS="$(MACRO_LIBS_SS_$*)"
 
-FLOW_COMMON = flow/common.tcl $(wildcard flow/$*/*.tcl) $(wildcard tools/hooks/*.tcl) $(SDC_$*)
+FLOW_COMMON = flow/common.tcl $(wildcard flow/$*/*.tcl) $(wildcard tools/hooks/*.tcl) $(SDC_$*) \
+              $(MACRO_LEFS_$*) $(MACRO_LIBS_SS_$*)
 
 # STAMPS
 # $(call stamp,FILES,WORDS) hashes the files' content and the words into $@.
@@ -60,29 +73,32 @@ stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new 
 run = $(1) > $(B)/$*/$(2).log 2>&1 || { tail -40 $(B)/$*/$(2).log; exit 1; }
 
 # Stage targets are pattern rules, which make skips for phony names.
-.PHONY: all FORCE ci-flow signoff-early clean-stamps abstract
+.PHONY: all FORCE check ci ci-flow signoff-early clean-stamps abstract pictures
 .SECONDARY:
 FORCE:
 
-all: place-pib_slice abstract place-kokum_pib picture-pib_slice picture-kokum_pib
+all: place-pib_slice abstract place-kokum_pib groute-pib_slice groute-kokum_pib pictures
 
 # SYNTHESIS
 $(B)/%/synth.stamp: FORCE
-	@$(call stamp,$(RTL_$*) $(SDC_$*) tools/synth.tcl $(MACRO_LIBS_SS_$*),$(DONT_USE) $(SYNTH_VTS) $(BLACKBOXES_$*))
+	@$(call stamp,$(RTL_$*) $(SDC_$*) tools/synth.tcl $(SYNTH_LIBS_$*),$(DONT_USE) $(SYNTH_VTS) $(BLACKBOXES_$*) $(RTL_$*))
 
 $(B)/%/synth/netlist.done: $(B)/%/synth.stamp
 	mkdir -p $(B)/$*/synth
 	$(call run,DESIGN_TOP=$* SYNTH_OUT=$(B)/$*/synth SYNTH_RTL="$(RTL_$*)" SYNTH_SDC=$(SDC_$*) \
 	  SYNTH_SDC_DIR=/opt/signoff SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_RESETS="$(RESETS)" \
-	  SYNTH_BLOCK_LIBS="$(MACRO_LIBS_SS_$*)" SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_RUN),synth)
+	  SYNTH_BLOCK_LIBS="$(SYNTH_LIBS_$*)" SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_RUN),synth)
 	touch $@
 
 # FLOORPLAN
 $(B)/%/floorplan.stamp: FORCE $(B)/%/synth/netlist.done
-	@$(call stamp,$(B)/$*/synth/$*.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(MACRO_LEFS_$*),)
+	@$(call stamp,$(B)/$*/synth/$*.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),)
 
 $(B)/%/floorplan.odb: $(B)/%/floorplan.stamp
 	$(call run,$(LEVEL_ENV) $(PNR_RUN) flow/floorplan.tcl,floorplan)
+
+# The top places the slice by its views.
+$(B)/kokum_pib/floorplan.stamp: $(VIEWS)/done
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
 $(B)/%/global.stamp: FORCE $(B)/%/floorplan.odb
@@ -101,10 +117,18 @@ $(B)/%/placed.odb: $(B)/%/placed.stamp
 	$(call run,$(LEVEL_ENV) $(PNR_RUN) flow/place.tcl,place)
 	@cat $(B)/$*/reports/placed_summary.txt
 
+# GLOBAL ROUTE
+$(B)/%/groute.stamp: FORCE $(B)/%/placed.odb
+	@$(call stamp,$(B)/$*/placed.odb flow/global_route.tcl $(FLOW_COMMON),)
+
+$(B)/%/groute.odb: $(B)/%/groute.stamp
+	$(call run,$(LEVEL_ENV) $(PNR_RUN) flow/global_route.tcl,groute)
+	@cat $(B)/$*/reports/groute_summary.txt
+
 # SLICE VIEWS FOR THE TOP
 # Each corner is written in a session of its own with only that corner loaded.
 $(B)/pib_slice/views.stamp: FORCE $(B)/pib_slice/placed.odb
-	@$(call stamp,$(B)/pib_slice/placed.odb flow/abstract.tcl flow/common.tcl $(SDC_pib_slice),)
+	@$(call stamp,$(B)/pib_slice/placed.odb flow/abstract.tcl flow/common.tcl $(VIEWS_SDC) $(wildcard tools/hooks/*.tcl),)
 
 $(VIEWS)/done: $(B)/pib_slice/views.stamp
 	mkdir -p $(VIEWS)
@@ -112,8 +136,9 @@ $(VIEWS)/done: $(B)/pib_slice/views.stamp
 	touch $@
 
 $(VIEWS)/pib_slice_%.lib: $(B)/pib_slice/views.stamp
+	mkdir -p $(VIEWS)
 	DESIGN_TOP=pib_slice LEVEL_OUT=$(B)/pib_slice VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_DIR=$(VIEWS) \
-	  LEVEL_SDC=$(SDC_pib_slice) MACRO_LEFS="$(MACRO_LEFS_pib_slice)" \
+	  VIEWS_SDC=$(VIEWS_SDC) MACRO_LEFS="$(MACRO_LEFS_pib_slice)" \
 	  MACRO_LIBS_SS="$(MACRO_LIBS_SS_pib_slice)" MACRO_LIBS_TT="$(MACRO_LIBS_TT_pib_slice)" \
 	  MACRO_LIBS_FF="$(MACRO_LIBS_FF_pib_slice)" \
 	  $(PNR_RUN) flow/abstract.tcl > $(VIEWS)/abstract_$*.log 2>&1 || { tail -40 $(VIEWS)/abstract_$*.log; exit 1; }
@@ -122,15 +147,13 @@ $(VIEWS)/pib_slice.lef: $(VIEWS)/done
 
 abstract: $(VIEWS)/done
 
-# The top reads the slice's views.
-$(B)/kokum_pib/synth.stamp: $(VIEWS)/done
-
 # STAGE TARGETS
 $(foreach level,$(LEVELS),$(eval $(B)/$(level)/synth/$(level).v: $(B)/$(level)/synth/netlist.done ;))
 synth-%:     $(B)/%/synth/netlist.done ;
 floorplan-%: $(B)/%/floorplan.odb ;
 global-%:    $(B)/%/global.odb ;
 place-%:     $(B)/%/placed.odb ;
+groute-%:    $(B)/%/groute.odb ;
 equiv-%:     $(B)/%/equiv/result.txt ;
 
 # FLOORPLAN AND SCAN TARGET CHECK
@@ -139,28 +162,83 @@ check-floorplan-%: $(B)/%/placed.odb
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # PICTURES
-PICTURE_WIDTH_pib_slice := 600
+# The whole level, and for the top also the centre of both channels, where the
+# top's own cells are drawn in one colour for each unit.
+PICTURE_WIDTH_pib_slice := 450
 PICTURE_WIDTH_kokum_pib := 1600
+PICTURE_UNITS_kokum_pib := u_dispatch.u_hash u_dispatch.u_trunk u_dispatch u_merge u_control u_top_ring u_reset
+PICTURE_RUN = DESIGN_TOP=$(1) MACRO_LEFS="$(MACRO_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
+  LEVEL_DEF=$(B)/$(1)/placed.def PICTURE_UNITS="$(PICTURE_UNITS_$(1))" \
+  openroad -no_splash -gui flow/picture.tcl > $(B)/$(1)/$(2).log 2>&1 && ! grep -q GUI-0078 $(B)/$(1)/$(2).log \
+  || { tail -20 $(B)/$(1)/$(2).log; exit 1; }
 
 picture-%: $(B)/%/placed.odb
-	DESIGN_TOP=$* LEVEL_DEF=$(B)/$*/placed.def MACRO_LEFS="$(MACRO_LEFS_$*)" \
-	  PICTURE=runs/$*_placed.png PICTURE_WIDTH=$(PICTURE_WIDTH_$*) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash flow/picture.tcl > $(B)/$*/picture.log 2>&1 || { tail -20 $(B)/$*/picture.log; exit 1; }
+	PICTURE=runs/$*_placed.png PICTURE_WIDTH=$(PICTURE_WIDTH_$*) $(call PICTURE_RUN,$*,picture)
 
-# EARLY SIGN-OFF ON THE PLACED DEF
+picture-kokum_pib-centre: $(B)/kokum_pib/placed.odb
+	PICTURE=runs/kokum_pib_north_centre.png PICTURE_WIDTH=1600 PICTURE_CHANNEL="north 250 750" \
+	  $(call PICTURE_RUN,kokum_pib,picture_north)
+	PICTURE=runs/kokum_pib_south_centre.png PICTURE_WIDTH=1600 PICTURE_CHANNEL="south 250 750" \
+	  $(call PICTURE_RUN,kokum_pib,picture_south)
+
+pictures: picture-pib_slice picture-kokum_pib picture-kokum_pib-centre
+
+# EARLY SIGN-OFF
+# The best verdict of an early run is SIGNOFF PARTIAL; a FAIL, an ERROR or no
+# verdict at all fails the target.
+early = mkdir -p $(B)/signoff && \
+  signoff run signoff/$(1).toml --early $(2) --out $(B)/signoff/$(1).early > $(B)/signoff/$(1).early.log 2>&1; \
+  status=$$?; grep -E '^SIGNOFF ' $(B)/signoff/$(1).early.log; \
+  if [ $$status -ne 0 ] || ! grep -Eq '^SIGNOFF (PARTIAL|PASS)' $(B)/signoff/$(1).early.log; then \
+    tail -30 $(B)/signoff/$(1).early.log; echo "early sign-off of $(1) failed (exit $$status)"; exit 1; fi
+
 early-%: $(B)/%/placed.odb
-	signoff run signoff/$*.toml --early $(B)/$*/placed.def
+	@$(call early,$*,$(B)/$*/placed.def)
+
+early-synth-%: $(B)/%/synth/netlist.done
+	@$(call early,$*,$(B)/$*/synth/$*.v)
 
 signoff-early: early-pib_slice early-kokum_pib
 
 # CI
-# The slice through global placement with its checks, and equivalence of that
-# netlist with the RTL. Legalizing takes seconds more, and the floorplan and
-# scan check needs legal places for its keep-outs.
+# ci-flow takes the slice through global placement, whose stage stops on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply, and then legalizes it for the floorplan check.
+# ci runs every part even after one has failed, so that one call reports all.
 ci-flow: CI_CHECKS = 1
-ci-flow: $(B)/pib_slice/placed.odb
-	$(MAKE) --no-print-directory check-floorplan-pib_slice
-	$(MAKE) --no-print-directory equiv-pib_slice
+ci-flow: $(B)/pib_slice/placed.odb ;
+
+CI_PARTS := ci-flow equiv-pib_slice check-floorplan-pib_slice synth-kokum_pib \
+            early-pib_slice early-synth-kokum_pib check-own
+
+ci:
+	@failed=; \
+	  for target in $(CI_PARTS); do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
+	  echo "ci passed: $(CI_PARTS)"
+
+# TESTS
+# The README's test command: the sign-off command's function checks of both
+# levels, each into a folder of its own, beside every part of ci. -k lets every
+# part finish, so that one call reports all, and any failure fails check.
+FUNCTION_CHECKS := lock,design,bench,mutants
+CHECK_PARTS     := function-pib_slice function-kokum_pib ci
+
+function-%:
+	@mkdir -p $(B)/signoff
+	@log=$(B)/signoff/$*.function.log; \
+	  signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(B)/signoff/$*.function > $$log 2>&1; \
+	  status=$$?; grep -E '^SIGNOFF ' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $$log; then \
+	    tail -40 $$log; echo "function checks of $* failed (exit $$status)"; exit 1; fi
+
+check:
+	@$(MAKE) --no-print-directory -k -j3 --output-sync=target $(CHECK_PARTS) \
+	  && echo "check passed: $(CHECK_PARTS)" \
+	  || { echo "check failed, see the parts above"; exit 1; }
 
 clean-stamps:
 	rm -f $(B)/*/*.stamp

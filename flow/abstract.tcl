@@ -5,19 +5,10 @@ set view_dir $::env(VIEW_DIR)
 load_libraries $corner
 read_db $out_dir/placed.odb
 
-# CONSTRAINTS WITHOUT PORT DRIVERS
-# A driving cell would be counted into every arc of the model, and the top
-# adds its own drivers.
-set in [open $::env(LEVEL_SDC)]
-set out [open $view_dir/abstract_[string tolower $corner].sdc w]
-foreach line [split [read $in] "\n"] {
-  if {![regexp {^\s*set_driving_cell} $line]} {
-    puts $out $line
-  }
-}
-close $in
-close $out
-read_sdc $view_dir/abstract_[string tolower $corner].sdc
+# CONSTRAINTS OF THE VIEWS
+# They set no driving cell, which the model would count into every arc, and
+# no uncertainty or derate, which the top applies to the model itself.
+read_sdc $::env(VIEWS_SDC)
 source $platform/setRC.tcl
 run_hook after_constraints
 

@@ -6,7 +6,7 @@ load_constraints
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 
 # Partial blockages only steer the spreading. The placement check counts the
 # taps under them as faults, so they go once the cells have their places.

@@ -156,7 +156,7 @@ foreach bterm [$block getBTerms] {
   set wanted ""
   foreach edge {north south west east} {
     foreach pattern [set ${edge}_pins] {
-      if {[string match $pattern $name]} {
+      if {$pattern eq $name || [string match $pattern $name]} {
         set wanted $edge
       }
     }

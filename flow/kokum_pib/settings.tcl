@@ -11,10 +11,28 @@ set tap_cell          TAPCELL_ASAP7_75t_L
 # PINS
 set north_pins {rec_* cap_* clk rst_n}
 set north_span 240.0
+set key_ports  {rec_key0 rec_key1}
+set key_bits   64
+set key_pin_spacing 0.096    ;# two M5 tracks
+set key_pins_in_order 0
 set south_pins {post_*}
 set south_span 240.0
-set west_pins  {ring_clk ring_rst_n ring_i_* scan_en test_mode scan_in*}
-set east_pins  {ring_o_* scan_out*}
+set west_pins  {ring_clk ring_rst_n ring_i_* scan_en test_mode}
+set east_pins  {ring_o_*}
+
+# Chains of slices 0 to 3 (bits 0 to 15) enter and leave on the west edge,
+# those of slices 4 to 7 (bits 16 to 31) on the east edge, so that no chain
+# crosses the strip. The top's own chains run west to east.
+for {set bit 0} {$bit < 38} {incr bit} {
+  if {$bit < 16} {
+    lappend west_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+  } elseif {$bit < 32} {
+    lappend east_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+  } else {
+    lappend west_pins "scan_in\[$bit\]"
+    lappend east_pins "scan_out\[$bit\]"
+  }
+}
 
 # POWER MESH
 set mesh_width        1.4
@@ -39,7 +57,11 @@ set scan_chain_limit 2000
 
 # PLACEMENT
 set place_density     0.60
+set place_options   {}
 set setup_margin      20        ;# ps kept at placement for the capacitance that the kit update adds
 set repair_rounds     2         ;# a second round on legal places mends the long channel wires
 set routing_layers    M2-M7
 set clock_layers      M4-M7
+
+# GLOBAL ROUTE
+set route_adjustments {M2-M7 0.25}

@@ -28,7 +28,11 @@ set scan_never_last {*stage1*}
 
 # PLACEMENT
 set place_density     0.55
+set place_options   {}
 set setup_margin      20        ;# ps kept at placement for the capacitance that the kit update adds
 set repair_rounds     1
 set routing_layers    M2-M6
 set clock_layers      M4-M6
+
+# GLOBAL ROUTE
+set route_adjustments {M2-M6 0.25}
