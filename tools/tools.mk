@@ -1,3 +1,8 @@
+# INSTALLATION
+# The flow platform of the machine image, where the environment does not name it.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # COMMANDS AND THREADS
 # Thread counts are pinned so that runs repeat.
 THREADS    := 8
