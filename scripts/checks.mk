@@ -1,4 +1,5 @@
 include tools/fourstate.mk
+include tools/scanshift.mk
 
 B      ?= build
 PYTHON ?= python3
@@ -6,13 +7,14 @@ PYTHON ?= python3
 OWN_TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 OWN_LEVELS  := pib_slice kokum_pib
-OWN_CHECKS  := $(OWN_LEVELS:%=check-fourstate-%) $(OWN_LEVELS:%=check-cells-%)
+OWN_CHECKS  := $(OWN_LEVELS:%=check-fourstate-%) $(OWN_LEVELS:%=check-cells-%) $(OWN_LEVELS:%=check-scan-%)
 OWN_OUT     := $(B)/own_checks
 OWN_RTL     := rtl/pib_pkg.sv $(filter-out rtl/pib_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 OWN_MODELS  := $(sort $(wildcard tb/models/*.sv))
 CELL_MACROS := fakeram_256x64 fakeram7_256x32 fakeram_256x128 pib_slice
 
-.PHONY: check-own check-own-cases check-case-cells $(OWN_CHECKS) $(OWN_LEVELS:%=check-case-fourstate-%)
+.PHONY: check-own check-own-cases check-case-cells $(OWN_CHECKS) $(OWN_LEVELS:%=check-case-fourstate-%) \
+        $(OWN_LEVELS:%=check-case-scan-%)
 
 # FOUR-STATE RESET RUNS
 # The run passes only with a zero exit and the testbench's own PASS line, so a
@@ -36,6 +38,45 @@ $(OWN_LEVELS:%=check-cells-%): check-cells-%:
 
 check-cells-pib_slice: $(B)/pib_slice/synth/pib_slice.v
 check-cells-kokum_pib: $(B)/kokum_pib/synth/kokum_pib.v
+
+# SCAN SHIFT
+# The chains are traced in the placed netlist and compared with the stitch
+# reports, and then every chain is shifted in simulation. The simulation runs
+# after a failed trace too, so that it shows the fault on its own. A level
+# passes only when both exit 0 and the testbench prints its PASS line.
+SCAN_OUT    := $(B)/scan_shift
+SCAN_MODELS := $(sort $(wildcard tb/models/fakeram*.sv))
+SCAN_TRACE   = --kit $(PLATFORM_DIR)/verilog/stdcell $(SCAN_MODELS:%=--model %) \
+               --clock clk --clock ring_clk --reset rst_n --reset ring_rst_n --never-last '*stage1*'
+SCAN_SOURCES := scripts/scan/scan_chains.py scripts/scan/scan_shift_tb.sv
+
+SCAN_BLOCK_pib_slice :=
+SCAN_BLOCK_kokum_pib := --block pib_slice --block-netlist $(B)/pib_slice/placed.v \
+                        --block-report $(B)/pib_slice/reports/scan_chains.txt
+
+# $(call scan_shift,LEVEL,NETLIST,FOLDER) leaves the exit codes in $$trace and $$simulation
+scan_shift = rm -rf $(3) && mkdir -p $(3); \
+  start=$$(date +%s%N); \
+  $(PYTHON) scripts/scan/scan_chains.py --top $(1) --netlist $(2) --report $(B)/$(1)/reports/scan_chains.txt \
+    $(SCAN_BLOCK_$(1)) $(SCAN_TRACE) --out $(3) > $(3)/trace.log 2>&1; trace=$$?; \
+  traced=$$(date +%s%N); simulation=2; touch $(3)/shift.log; \
+  if [ -f $(3)/files.f ]; then \
+    echo scripts/scan/scan_shift_tb.sv >> $(3)/files.f; \
+    $(call scanshift_sim,$(3)/files.f,scan_shift_tb) > $(3)/shift.log 2>&1; simulation=$$?; \
+  fi; \
+  finished=$$(date +%s%N); \
+  grep -E '^SCANTRACE FAULT' $(3)/trace.log | head -20; grep -E '^SCANTRACE (PASS|FAIL)' $(3)/trace.log; \
+  grep -E '^SCANSHIFT [a-z_]+\[[0-9]+\]: ' $(3)/shift.log | head -20; grep -E '^SCANSHIFT (PASS|FAIL)' $(3)/shift.log; \
+  echo "scan check of $(1): trace $$(( (traced - start) / 1000000 )) ms, simulation $$(( (finished - traced) / 1000000 )) ms"
+
+$(OWN_LEVELS:%=check-scan-%): check-scan-%: $(SCAN_SOURCES)
+	@$(call scan_shift,$*,$(B)/$*/placed.v,$(SCAN_OUT)/$*); \
+	  if [ $$trace -ne 0 ] || [ $$simulation -ne 0 ] || ! grep -q '^SCANSHIFT PASS $*:' $(SCAN_OUT)/$*/shift.log; then \
+	    tail -5 $(SCAN_OUT)/$*/shift.log; \
+	    echo "scan check of $* failed (trace exit $$trace, simulation exit $$simulation), see $(SCAN_OUT)/$*"; exit 1; fi
+
+check-scan-pib_slice: $(B)/pib_slice/placed.odb
+check-scan-kokum_pib: $(B)/kokum_pib/placed.odb $(B)/pib_slice/placed.odb
 
 # ALL OWN CHECKS
 # Every check runs even after one has failed, so that one call reports them all.
@@ -71,6 +112,30 @@ $(OWN_LEVELS:%=check-case-fourstate-%): check-case-fourstate-%: tests/cases/chec
 	    echo "check-fourstate-$* fails on its case, as it must"; \
 	  else echo "check-fourstate-$* did not fail on its case (exit $$status), see $$log"; exit 1; fi
 
+# A scan case is a sed script that rewires one link or one clock pin in a
+# copy of the level's placed netlist. Both the trace and the simulation must
+# fail on every case of the level.
+$(OWN_LEVELS:%=check-case-scan-%): check-case-scan-%: $(SCAN_SOURCES)
+	@cases="$(wildcard tests/cases/check_scan_$*_*.sed)"; missed=; \
+	  if [ -z "$$cases" ]; then echo "no scan case for $*"; exit 1; fi; \
+	  for case in $$cases; do \
+	    name=$$(basename $$case .sed); folder=$(SCAN_OUT)/cases/$$name; \
+	    original=$(B)/$*/placed.v; copy=$$folder/placed.v; \
+	    rm -rf $$folder && mkdir -p $$folder; \
+	    sed -f $$case $$original > $$copy; \
+	    if cmp -s $$original $$copy; then echo "$$case no longer changes $$original"; missed="$$missed $$name"; continue; fi; \
+	    echo "== $$name"; diff $$original $$copy; \
+	    $(call scan_shift,$*,$$copy,$$folder/run); \
+	    if [ $$trace -eq 1 ] && [ $$simulation -eq 1 ] && grep -q '^SCANSHIFT FAIL $*:' $$folder/run/shift.log; then \
+	      echo "check-scan-$* fails on $$name, as it must"; \
+	    else echo "check-scan-$* did not fail on $$name (trace exit $$trace, simulation exit $$simulation)"; \
+	      missed="$$missed $$name"; fi; \
+	  done; \
+	  if [ -n "$$missed" ]; then echo "scan cases not caught:$$missed"; exit 1; fi
+
+check-case-scan-pib_slice: $(B)/pib_slice/placed.odb
+check-case-scan-kokum_pib: $(B)/kokum_pib/placed.odb $(B)/pib_slice/placed.odb
+
 check-case-cells:
 	@mkdir -p $(OWN_OUT)/cases
 	@failed=; \
@@ -85,7 +150,7 @@ check-case-cells:
 
 check-own-cases:
 	@failed=; \
-	  for target in $(OWN_LEVELS:%=check-case-fourstate-%) check-case-cells; do \
+	  for target in $(OWN_LEVELS:%=check-case-fourstate-%) check-case-cells $(OWN_LEVELS:%=check-case-scan-%); do \
 	    $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) $$target || failed="$$failed $$target"; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "bad-input cases failed:$$failed"; exit 1; fi; \
