@@ -21,84 +21,84 @@ finding, and its state on the commit named in the README.
      - A new key reaches a slice twice, one cycle apart. The second insert reads before the first writes, misses, and stores the key again. Two new keys sharing a way-0 bucket one cycle apart overwrite each other the same way.
      - high
      - The forward carries the earlier insert's key, placement and new state; the later insert matches on the key, and its allocation sees the earlier one's.
-     - slice bench, forward runs
+     - slice bench ``collide``, ``sustain`` (one key, one bucket)
    * - R2
      - The close marker took a queue entry. A close cycle with both lanes to one slice needs three pushes, and a close that meets a full queue is dropped, so that slice never sorts and the block hangs.
      - high
      - The close is a flag with the queue's write pointer, never an entry, never dropped.
-     - slice bench, close runs; top bench, hot-key run
+     - slice bench ``queue`` and ``collide``; top bench ``hot_key``
    * - R3
      - ``cap_close_req`` followed ``sl_full`` through the drain and after it, and records in the first two cycles after ``rec_close`` had no stated outcome.
      - medium
      - The request is high only while a chunk is open and ``rec_close`` clears it; ``cap_ready`` rises only after it is low; records outside an open chunk are dropped and counted.
-     - top bench, back-to-back and after-close runs
+     - top bench ``workload`` (records and ``rec_close`` after the close cycle)
    * - R4
      - H = 20 left two records uncovered with the trunk retimed.
      - medium
      - H is derived from the final pipeline in the plan (Capacity and close); superseded by S5.
-     - top bench, threshold run
+     - top bench ``threshold``; slice bench ``full``
    * - R5
      - One bank of digit counters needs a counting sweep each pass; the drain came to 10,141 cycles, and the output count was wrong.
      - high
      - Two banks of 16 counters, digit p+1 counted during pass p; the drain is about 7,330 cycles.
-     - top bench ``drain_cycles`` on a full chunk
+     - top bench ``full_chunk`` (``drain_cycles``)
    * - R6
      - A toggle scheme for configuration loses two writes made in one chunk and can tear a limit that changes as the core copies it.
      - high
      - Request and acknowledge per node; staging changes only while no request is open; the core takes a word only while idle.
-     - top bench, ring runs; slice bench, ring run
+     - top bench ``config_timing`` and ``ring_regs``; slice bench ``limits`` and ``ring``
    * - R7
      - After a reset of one domain alone, whether the core used the register map's values depended on earlier writes.
      - high
      - The release of either reset starts a transfer of every register; after a core reset ``cap_ready`` waits for it.
-     - top bench, reset runs
+     - top bench ``core_reset`` and ``ring_reset``; slice bench ``ring`` and ``reset``
    * - R8
      - A core reset during the drain cut a list and the chunk with no trailer.
      - medium
      - A reset trailer with zero counts follows every core reset, before ``cap_ready``; records offered in reset are dropped and not counted.
-     - top bench, reset-in-drain run
+     - top bench ``core_reset`` (reset in the posting stream); slice bench ``reset``
    * - R9
      - The north channel's centre needed 110% of the tracks that global routing leaves with two seed copies and a dense hash cluster.
      - medium
      - One seed copy in the core; hash cells spread at about 30% density over the centre 500 um by a partial blockage.
-     - top placement and global route, run record
+     - top placement and global route (run records); the channel still overflows, see the README
    * - R10
      - About 2,900 XOR and XNOR cells at the top; with xp5 drives, replacing them would exceed the ECO's 8% before any repair.
      - medium
      - The platform's don't-use list with the xp5 XOR, XNOR, HA and MAJ held barred; no adder map; see S6 for the usable banned classes.
-     - banned-class count at every synthesis, run records
+     - own cell check at every synthesis and placement (``make check-own``, in CI)
    * - R11
      - The slice outline was fixed for 8 buffer entries; at 16 the utilization becomes 55.4%.
      - medium
      - The floorplan script derives the height from the synthesized area.
-     - floorplan check in CI, first placement
+     - floorplan check in CI (``check-floorplan-pib_slice``), slice placement record
    * - S1
      - Seed words written while a chunk is open are lost: the only staging word is held while its request waits, the ring has no backpressure, and a core reset alone has no copy of the seed to take again.
      - high
      - The whole seed stays in the top node's register map, each word with its own changed bit; words cross one at a time at idle, and ``cap_ready`` stays low until every changed word has crossed; a core reset marks every word changed.
-     - top bench, seed and reset runs
+     - top bench ``core_reset`` (seed words taken at idle and again after the reset) and ``ring_regs``
    * - S2
      - The top's IR check had no load for the eight slices, so a weak mesh would pass 2% while the total exceeded 3%.
      - medium
      - The top's power analysis draws each slice's power (23 mW of SRAM plus its logic from the workload) at its M6 supply pins.
-     - top sign-off ``ir`` (first full pass)
+     - top sign-off ``ir`` with the slice power; not run yet (first full pass)
    * - S3
      - After a core reset in mid-chunk, an engine that keeps sending puts the rest of the old chunk into a new one, which ends in a normal trailer.
      - medium
      - ``cap_ready`` falling before ``rec_close`` aborts the chunk: the engine stops and starts a new chunk after the next rise.
-     - top bench, core reset in mid-traffic
+     - top bench ``core_reset`` (the engine model stops at the fall of ``cap_ready``)
    * - S4
      - A ring reset in mid-frame leaves the nodes with no way to find the next frame start, so a data byte is taken as a hop count.
      - high
      - Frames are separated by at least one idle cycle, and after a reset each node drops bytes until it has seen one.
-     - slice and top bench, ring reset in mid-frame
+     - slice bench ``ring``; top bench ``ring_reset`` (reset two bytes before the end of a frame)
    * - S5
      - The close threshold left out the crossing cycle's own records, so same-key pairs with the engine closing at its latest lost a record.
      - high
      - The derivation counts the crossing cycle; with this pipeline H = 26.
-     - top bench, same-key pairs through the threshold
+     - top bench ``threshold``; slice bench ``full``
    * - S6
      - A 3% cap on FAx1, MAJx2 and MAJx3 does not keep the ECO within 8%, since each full adder needs at least three cells.
      - medium
      - A replacement cost of 3 per full adder and 2 per half adder or majority cell, at most 4% of a level, counted at every synthesis.
-     - banned-class count at every synthesis, run records
+     - own cell check at every synthesis and placement (``make check-own``, in CI)
