@@ -81,7 +81,9 @@
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=random +seed=25",
-      "+test=random +seed=28"
+      "+test=random +seed=28",
+      "+test=buckets +seed=10",
+      "+test=chains +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -105,17 +105,14 @@ named by ``+test``.
      - Core reset in mid-traffic with a ring read across it, lanes and a close during and in the first two cycles after it. Core reset in mid-stream with a slow receiver. Core reset in an idle slice with all four writable registers away from their reset values, then a chunk whose stream and ``sl_full`` show each of them. Counters after each reset, then chunks that must start from cleared tables with the ring's limit.
      - R7, R8 (slice part), core reset in the first cycle after
    * - top ``workload``
-     - Evenly spread keys at two records a cycle until the block asks to close, three chunks. Prints ``records_per_cycle`` and gives the activity for power.
-     - Two records a cycle, S2
+     - Evenly spread keys at two records a cycle, three chunks. The first two close on the block's request, at the earliest and at the latest cycle, with records and ``rec_close`` in the cycles after each close. The third reads ``CHUNKS``, ``IDLE_DROPS`` and ``RECORDS``. Prints ``records_per_cycle`` and gives the activity for power.
+     - Two records a cycle, S2, R3, records after the ``rec_close`` cycle
    * - top ``full_chunk``
      - 128 keys and 1,024 offsets in every slice, counters read before the close. Prints ``drain_cycles``.
      - R5, full chunk
    * - top ``hot_key``
      - One key at two records a cycle until close, queue-full drops checked for consistency.
      - R2
-   * - top ``back_to_back``
-     - Two chunks closed on request, records and ``rec_close`` outside a chunk, ``IDLE_DROPS`` and ``CHUNKS``.
-     - R3, records after the ``rec_close`` cycle
    * - top ``threshold``
      - Same-key pairs into one slice through the key and the offset threshold, closed at the latest cycle.
      - R4, S5
@@ -134,6 +131,12 @@ named by ``+test``.
    * - top ``random``
      - Random chunks, traffic, limits and close timing.
      - Capacity rules, chunk handshake
+   * - top ``buckets``
+     - Four chunks of 128 new keys in every slice, which take every way-0 and way-1 bucket once, each key with one free slot, under a ``STASH_MARGIN`` of 1 and a ``FULL_MARGIN`` of 0. The last chunk rewrites the seed, and ``KEYS`` and ``OFFSETS`` of every slice are read while the core takes it after the trailer, before ``cap_ready`` rises.
+     - Capacity step 2, counters of the last chunk
+   * - top ``chains``
+     - Sixteen keys in every slice, each given eight offsets a round for six rounds, so every list follows five block links. The keys share their upper 16, 32 or 48 bits across slices.
+     - Capacity step 3, key order across slices
 
 Every check was seen to fail on a bad input. We put a wrapper around the slice
 that loses lane 1, loses one posting word, flips a bit of a header's count,
@@ -158,6 +161,14 @@ RTL that carries the mutant, and to pass on the RTL:
      - every run that idles between chunks: ``sl_idle`` falls with no ring write; ``reset``: ``sl_idle`` never rises after the core reset while idle
    * - counter snapshot kept from before a ring reset
      - ``ring``: ``KEYS`` reads 3 right after the ring reset
+   * - top: link of block 62 in slice 3 with bit 5 of the next block held high
+     - ``chains``: the list that owns block 62 continues in block 96
+   * - top: counter hold of slice 7 cleared in every cycle out of reset
+     - ``buckets``: ``KEYS`` and ``OFFSETS`` of slice 7 read 0 while the core takes the seed
+   * - top: carry of an equal key part lost in the merge of slices 0 and 1
+     - ``chains``: keys that share their upper bits leave out of order
+   * - top: way-1 bucket 33 of slice 6 held taken
+     - ``buckets``: a key goes to the stash and the block asks to close
 
 Not covered
 -----------
@@ -173,6 +184,23 @@ Not covered
   its finish state reaches idle in the same cycle. The extra clear can only
   meet lanes that arrive before ``sl_idle`` rises, which the top never sends,
   so no port shows it.
+* Five mutants of the top's sign-off draw change no port of the block in any
+  run, and we found no input that lets them:
+
+  * The walker's offset issue without its active term. A list is open only
+    while the walker is active.
+  * An ingress-queue entry of slice 2 clocked on the falling edge. The entry
+    loads half a cycle early, but it is never read at the edge at which it
+    loads, because a full queue takes no push.
+  * The first stage of the core reset synchronizer held high. The core leaves
+    reset one edge earlier, and the interface gives no number of edges from
+    the release of ``rst_n`` to the reset trailer or to ``cap_ready``.
+  * A count of a sorter bank that wins over its clear. The clear never meets a
+    count.
+  * A slice's counter snapshot loaded while the ring side copies it. The ring
+    then reads fresher counts, which the 200 ns bound allows. A torn word
+    needs a real crossing, which the simulator does not model.
+
 * Scan and test mode are held off in both benches; the scan shift is checked by
   its own script.
 * The model does not time queue-full drops; those runs are checked for

@@ -203,6 +203,21 @@ module kokum_pib_tb;
     return stim(valid, key0, key1, close);
   endfunction
 
+  // A key of one slice whose bits above the low free_bits are those of prefix
+  function automatic logic [63:0] key_with_prefix(input logic [SEED_BITS-1:0] seed, input int slice,
+                                                  input logic [63:0] prefix, input int free_bits);
+    logic [63:0] low_mask;
+    logic [63:0] key;
+    logic [18:0] h;
+    low_mask = (64'h1 << free_bits) - 64'h1;
+    do begin
+      key = random.next64();
+      key = (prefix & ~low_mask) | (key & low_mask);
+      h   = hash(key, seed);
+    end while (h[2:0] != 3'(slice));
+    return key;
+  endfunction
+
   // Records with idle lanes and cycles, at most one record a cycle on average
   function automatic stim_queue_t sparse(input int cycles, input int pool_size, input int pair_percent);
     logic [63:0] pool[$];
@@ -365,6 +380,35 @@ module kokum_pib_tb;
     if (engine.closed_since_rise) bench_error("the chunk closed while its counters were read");
   endtask
 
+  // Reads KEYS and OFFSETS of every slice between a trailer and the next
+  // rise of cap_ready, when they must still hold the counts of the chunk that
+  // has just closed. The caller keeps the block idle long enough, which is
+  // checked once the reads are back.
+  task automatic read_held_counters();
+    chunk_info chunk;
+    int        trailers;
+    int        opened;
+    int        read_cycle;
+    trailers = engine.trailers;
+    while (engine.trailers == trailers) @(posedge clk);
+    chunk  = engine.last_chunk;
+    opened = engine.chunks_opened;
+    wait_cycles(250);
+    for (int s = 0; s < SLICES; s++) begin
+      ring.read_expect(node_of_slice(s), REG_KEYS, chunk.final_counts[s][0]);
+      ring.read_expect(node_of_slice(s), REG_OFFSETS, chunk.final_counts[s][1]);
+    end
+    ring.flush();
+    if (engine.chunks_opened != opened) begin
+      bench_error("cap_ready rose before the counters of the last chunk were read");
+      return;
+    end
+    read_cycle = engine.cycle;
+    wait_open(opened + 1);
+    $display("counters of chunk %0d read back %0d cycles before cap_ready rose", chunk.index,
+             engine.current.rise_cycle - read_cycle);
+  endtask
+
   // BRING-UP
   // Both resets are held from time 0. The ring is released first, then the
   // core, which sends its reset trailer and takes every register before
@@ -392,6 +436,8 @@ module kokum_pib_tb;
   // core_reset     core reset in mid-traffic and in mid-drain, each followed by a record in the first cycle
   // ring_reset     ring reset in mid-frame and mid-traffic with a frame in the first cycle, then both resets
   // random         random chunks, traffic, limits and close timing
+  // buckets        every bucket of both ways in every slice, stash margin 1, counters held while idle
+  // chains         keys whose offsets chain through blocks, and keys that share upper bits across slices
 
   task automatic test_workload();
     // The first chunk closes in the cycle in which the request is seen. Then
@@ -957,6 +1003,101 @@ module kokum_pib_tb;
     end
   endtask
 
+  // Four chunks of 128 new keys in each slice. In chunk c, key A takes
+  // way-0 bucket 64c + 63, keys V0 to V63 share that bucket and take way-1
+  // buckets 64c to 64c + 63, and keys W0 to W62 take way-0 buckets 64c to
+  // 64c + 62, where way 1 is already taken. Every key thus has exactly one
+  // free slot, so a bucket flag held at taken moves a key to the stash. With
+  // STASH_MARGIN at 1 that raises cap_close_req, which no chunk here may do.
+  task automatic test_buckets();
+    logic [SEED_BITS-1:0] seed;
+    key_maker             maker;
+    seed  = default_seed();
+    maker = new(seed);
+
+    engine.close_when_done = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      write_slice(s, REG_FULL_MARGIN, 0);
+      write_slice(s, REG_STASH_MARGIN, 1);
+    end
+    ring.flush();
+    close_now();
+
+    for (int c = 0; c < 4; c++) begin
+      clear_slices();
+      for (int s = 0; s < SLICES; s++) begin
+        logic [63:0] base;
+        int          spare;
+        base  = random.next64();
+        spare = random.below(256);
+        per_slice[s].push_back(maker.place(base, s, 64 * c + 63, spare));
+        for (int j = 0; j < 64; j++) begin
+          base = random.next64();
+          per_slice[s].push_back(maker.place(base, s, 64 * c + 63, 64 * c + j));
+        end
+        for (int k = 0; k < 63; k++) begin
+          base = random.next64();
+          per_slice[s].push_back(maker.place(base, s, 64 * c + k, 64 * c + k));
+        end
+      end
+
+      // The last chunk rewrites every seed word with its own value, so the
+      // core spends about 2 us taking them after the trailer. The counters
+      // of that chunk are read in this window.
+      if (c == 3) write_seed(seed);
+      if (c < 3) begin
+        run_chunk(interleave());
+      end else begin
+        fork
+          run_chunk(interleave());
+          read_held_counters();
+        join
+      end
+      wait_settled();
+      if (engine.last_requested) bench_error($sformatf("bucket chunk %0d asked to close", c));
+    end
+  endtask
+
+  // Sixteen keys in each slice take eight offsets a round for six rounds, so
+  // block b of a slice links to block b + 16 and every list crosses five
+  // links. Every key shares its upper 16, 32 or 48 bits with keys of every
+  // other slice, so each merge node orders keys that differ only below one of
+  // its compare parts.
+  task automatic test_chains();
+    logic [SEED_BITS-1:0] seed;
+    logic [63:0]          prefix;
+    logic [63:0]          keys[SLICES][16];
+    stim_queue_t          traffic;
+    seed   = default_seed();
+    prefix = random.next64();
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 16; i++) begin
+        bit fresh;
+        do begin
+          keys[s][i] = key_with_prefix(seed, s, prefix, 16 * (1 + i % 3));
+          fresh = 1;
+          for (int j = 0; j < i; j++) begin
+            if (keys[s][j] == keys[s][i]) fresh = 0;
+          end
+        end while (!fresh);
+      end
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 16; i++) begin
+        for (int pair = 0; pair < 4; pair++) begin
+          for (int s = 0; s < SLICES; s++) traffic.push_back(stim(2'b11, keys[s][i], keys[s][i]));
+        end
+      end
+    end
+    run_chunk(traffic);
+    wait_settled();
+    if (engine.last_keys != 128 || engine.last_stored != 6144 || engine.last_dropped != 0) begin
+      bench_error($sformatf("chain chunk stored %0d keys and %0d offsets", engine.last_keys, engine.last_stored));
+    end
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     wait_settled();
@@ -993,6 +1134,8 @@ module kokum_pib_tb;
       "core_reset":    test_core_reset();
       "ring_reset":    test_ring_reset();
       "random":        test_random();
+      "buckets":       test_buckets();
+      "chains":        test_chains();
       default:         bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -54,6 +54,7 @@ module kokum_pib_tb_engine
 
   // CHUNK STATE
   chunk_info   current;
+  chunk_info   last_chunk;         // the chunk whose trailer left last
   chunk_info   due[$];             // chunks whose trailer is due, null for a reset trailer
   bit          closed_since_rise  = 1;
   bit          plan_started       = 0;
@@ -311,6 +312,7 @@ module kokum_pib_tb_engine
       end
       reset_trailers++;
     end else begin
+      last_chunk = chunk;
       drain = cycle - chunk.close_cycle;
       if (drain > drain_max) drain_max = drain;
       last_drain     = drain;

@@ -372,6 +372,7 @@ package kokum_pib_tb_pkg;
     chunk_candidate options[$];
     taken_t         taken[$];
     int             settled_count;
+    logic [31:0]    final_counts[SLICES][4];   // KEYS to STATUS of each slice at the close, first register set
 
     function new(input int chunk_index, input int cycle, input bench_config values[$]);
       chunk_candidate option;
@@ -449,9 +450,13 @@ package kokum_pib_tb_pkg;
       return 0;
     endfunction
 
-    // Expected streams once the chunk has closed
+    // Expected streams once the chunk has closed. The slices' counts are
+    // kept first, because the model clears its tables as it closes.
     function void finish(input int cycle);
       close_cycle = cycle;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int r = 0; r < 4; r++) final_counts[s][r] = slice_register(s, 8'(REG_KEYS + r));
+      end
       foreach (options[i]) options[i].expected = options[i].model.close();
     endfunction
 
