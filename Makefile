@@ -125,10 +125,81 @@ $(B)/%/groute.odb: $(B)/%/groute.stamp
 	$(call run,$(LEVEL_ENV) $(PNR_RUN) flow/global_route.tcl,groute)
 	@cat $(B)/$*/reports/groute_summary.txt
 
+# CLOCK TREE
+# From here on a stage times both modes at SS and FF in one session, so it
+# also reads the FF views of the macros and the shift constraints.
+CORNER_ENV = $(LEVEL_ENV) MACRO_LIBS_TT="$(MACRO_LIBS_TT_$*)" MACRO_LIBS_FF="$(MACRO_LIBS_FF_$*)" \
+             LEVEL_SHIFT_SDC=constraints/$*.shift.sdc
+CORNER_FLOW = flow/corners.tcl constraints/$*.shift.sdc $(FLOW_COMMON) $(MACRO_LIBS_FF_$*)
+
+$(B)/%/cts.stamp: FORCE $(B)/%/placed.odb
+	@$(call stamp,$(B)/$*/placed.odb flow/cts.tcl flow/scan_reorder.tcl $(CORNER_FLOW),)
+
+$(B)/%/cts.odb: $(B)/%/cts.stamp
+	$(call run,$(CORNER_ENV) $(PNR_RUN) flow/cts.tcl,cts)
+	@cat $(B)/$*/reports/cts_summary.txt
+
+# ROUTE
+$(B)/%/route.stamp: FORCE $(B)/%/cts.odb
+	@$(call stamp,$(B)/$*/cts.odb flow/route.tcl $(CORNER_FLOW),)
+
+$(B)/%/routed.odb: $(B)/%/route.stamp
+	$(call run,$(CORNER_ENV) $(PNR_RUN) flow/route.tcl,route)
+	@cat $(B)/$*/reports/route_summary.txt
+
+# FILL, HAND-OFF FILES AND GDS
+# KLayout streams the final DEF with the platform's layer map and puts in the
+# cells' own GDS from the kit, and at the top the slice's final GDS. The kit
+# has no layout for the fakeram macros, so those cells may stay empty.
+GDS_KIT_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_KIT_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS   = $(GDS_KIT_LEFS) $(MACRO_LEFS_$*)
+GDS_CELLS  = $(GDS_KIT_CELLS) $(GDS_BLOCKS_$*)
+GDS_BLOCKS_kokum_pib := $(B)/pib_slice/final.gds
+GDS_EMPTY := fakeram.*
+
+# $(call merge_gds,TOP,DEF,LEFS,CELLS,ALLOWED EMPTY,OUT)
+merge_gds = klayout -b -r flow/merge_gds.py -rd top=$(1) -rd def_file=$(2) \
+  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(3)" -rd cells="$(4)" -rd allow_empty='$(5)' -rd out=$(6)
+
+$(B)/%/final.stamp: FORCE $(B)/%/routed.odb
+	@$(call stamp,$(B)/$*/routed.odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON) $(GDS_CELLS),)
+
+$(B)/%/final.gds: $(B)/%/final.stamp
+	$(call run,$(LEVEL_ENV) $(PNR_RUN) flow/finish.tcl,finish)
+	$(call run,$(call merge_gds,$*,$(B)/$*/final.def,$(GDS_LEFS),$(GDS_CELLS),$(GDS_EMPTY),$(B)/$*/final.gds.new),gds)
+	mv $(B)/$*/final.gds.new $@
+	@cat $(B)/$*/reports/final_summary.txt
+
+$(B)/kokum_pib/final.stamp: $(B)/pib_slice/final.gds
+
+# The merge must refuse a layout that holds a cell without GDS and has no
+# routes, and say both.
+GDS_CASE := tests/cases/merge_gds_unrouted.def
+
+check-case-gds:
+	@mkdir -p $(B)/cases
+	@log=$(B)/cases/merge_gds.log; \
+	  $(call merge_gds,merge_case,$(GDS_CASE),$(GDS_KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef,$(GDS_KIT_CELLS),,$(B)/cases/merge_gds.gds) \
+	    > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'fakeram_256x64 has no layout' $$log && grep -q 'no V1 cuts' $$log \
+	    && [ ! -e $(B)/cases/merge_gds.gds ]; then echo "merge_gds.py refuses $(GDS_CASE), as it must"; \
+	  else cat $$log; echo "merge_gds.py did not refuse $(GDS_CASE) (exit $$status)"; exit 1; fi
+
 # SLICE VIEWS FOR THE TOP
 # Each corner is written in a session of its own with only that corner loaded.
-$(B)/pib_slice/views.stamp: FORCE $(B)/pib_slice/placed.odb
-	@$(call stamp,$(B)/pib_slice/placed.odb flow/abstract.tcl flow/common.tcl $(VIEWS_SDC) $(wildcard tools/hooks/*.tcl),)
+# The views come from the finished slice with its extracted parasitics.
+# VIEW_STAGE=placed gives early views from the placement, for work on the top
+# before the slice is routed, and those never go to sign-off.
+VIEW_STAGE ?= final
+VIEW_INPUTS_final  := $(B)/pib_slice/final.odb $(foreach corner,ss tt ff,$(B)/pib_slice/final_$(corner).spef)
+VIEW_INPUTS_placed := $(B)/pib_slice/placed.odb
+VIEW_TARGET_final  := $(B)/pib_slice/final.gds
+VIEW_TARGET_placed := $(B)/pib_slice/placed.odb
+
+$(B)/pib_slice/views.stamp: FORCE $(VIEW_TARGET_$(VIEW_STAGE))
+	@$(call stamp,$(VIEW_INPUTS_$(VIEW_STAGE)) flow/abstract.tcl flow/common.tcl $(VIEWS_SDC) $(wildcard tools/hooks/*.tcl),$(VIEW_STAGE))
 
 $(VIEWS)/done: $(B)/pib_slice/views.stamp
 	mkdir -p $(VIEWS)
@@ -138,6 +209,7 @@ $(VIEWS)/done: $(B)/pib_slice/views.stamp
 $(VIEWS)/pib_slice_%.lib: $(B)/pib_slice/views.stamp
 	mkdir -p $(VIEWS)
 	DESIGN_TOP=pib_slice LEVEL_OUT=$(B)/pib_slice VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_DIR=$(VIEWS) \
+	  VIEW_STAGE=$(VIEW_STAGE) \
 	  VIEWS_SDC=$(VIEWS_SDC) MACRO_LEFS="$(MACRO_LEFS_pib_slice)" \
 	  MACRO_LIBS_SS="$(MACRO_LIBS_SS_pib_slice)" MACRO_LIBS_TT="$(MACRO_LIBS_TT_pib_slice)" \
 	  MACRO_LIBS_FF="$(MACRO_LIBS_FF_pib_slice)" \
@@ -154,6 +226,9 @@ floorplan-%: $(B)/%/floorplan.odb ;
 global-%:    $(B)/%/global.odb ;
 place-%:     $(B)/%/placed.odb ;
 groute-%:    $(B)/%/groute.odb ;
+cts-%:       $(B)/%/cts.odb ;
+route-%:     $(B)/%/routed.odb ;
+final-%:     $(B)/%/final.gds ;
 equiv-%:     $(B)/%/equiv/result.txt ;
 
 # FLOORPLAN AND SCAN TARGET CHECK
@@ -199,6 +274,34 @@ early-synth-%: $(B)/%/synth/netlist.done
 	@$(call early,$*,$(B)/$*/synth/$*.v)
 
 signoff-early: early-pib_slice early-kokum_pib
+
+# SIGN-OFF
+# The sign-off configurations name the layouts under build/, so this target
+# refuses another build folder, and the slice views of the top must come from
+# the finished slice. The levels are built to GDS and judged in turn, the slice
+# first, because the top's check of the levels reads the slice's verdict. A
+# level passes with SIGNOFF PASS, or OPEN where every failure is on the
+# pending list. The own checks run even after a level has failed.
+.PHONY: signoff check-case-gds
+signoff:
+	@if [ "$(B)" != build ] || [ "$(VIEW_STAGE)" != final ]; then \
+	  echo "make signoff runs in build/ with the final slice views (B=$(B), VIEW_STAGE=$(VIEW_STAGE))"; exit 1; fi
+	@failed=; \
+	  for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory final-$$level && $(MAKE) --no-print-directory signoff-$$level \
+	      || failed="$$failed $$level"; \
+	  done; \
+	  $(MAKE) --no-print-directory check-own || failed="$$failed check-own"; \
+	  if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	  echo "sign-off passed: $(LEVELS) check-own"
+
+signoff-%: $(B)/%/final.gds
+	@mkdir -p $(B)/signoff
+	@log=$(B)/signoff/$*.log; \
+	  signoff run signoff/$*.toml --out $(B)/signoff/$* > $$log 2>&1; status=$$?; \
+	  grep -E '^SIGNOFF ' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -Eq '^SIGNOFF (PASS|OPEN)' $$log; then \
+	    tail -40 $$log; echo "sign-off of $* failed (exit $$status)"; exit 1; fi
 
 # CI
 # ci-flow takes the slice through global placement, whose stage stops on an

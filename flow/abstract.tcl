@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
+set stage $::env(VIEW_STAGE)
 load_libraries $corner
-read_db $out_dir/placed.odb
+read_db $out_dir/$stage.odb
 
 # CONSTRAINTS OF THE VIEWS
 # They set no driving cell, which the model would count into every arc, and
@@ -13,7 +14,13 @@ source $platform/setRC.tcl
 run_hook after_constraints
 
 # TIMING VIEW
-estimate_parasitics -placement
+# The finished slice is timed on its extracted parasitics of this corner, an
+# early view on the placement's estimate.
+if {$stage eq "final"} {
+  read_spef $out_dir/final_[string tolower $corner].spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_[string tolower $corner] -cell_name $level \
   $view_dir/${level}_[string tolower $corner].lib
 
