@@ -348,3 +348,103 @@ clean-stamps:
 
 # OWN CHECKS OF THE OTHER TARGETS
 -include scripts/checks.mk
+
+# FLAT TIMING
+# Both levels are timed together, one corner and mode a session: the top's
+# netlist with the slice's netlist linked into its eight instances, and each
+# level's parasitics, the slice's by instance path. The boundary paths are
+# compared with the top timed through the slice views and with the slice
+# timed alone, in sessions of their own. FLAT_STAGE=placed takes the top's
+# placement and estimated wires before it is routed, and names its figures
+# as estimates. FLAT_VIEWS can name views written from the finished slice
+# where the top was placed with earlier ones.
+FLAT_STAGE ?= final
+FLAT_OUT   ?= $(B)/flat/$(FLAT_STAGE)
+FLAT_VIEWS ?= $(VIEWS)
+FLAT_CASES := ss_func ss_shift ff_func ff_shift
+FLAT_LINKS := slice views flat
+
+FLAT_SLICE_FILES      := $(B)/pib_slice/final.v $(B)/pib_slice/final_ss.spef $(B)/pib_slice/final_ff.spef
+FLAT_TOP_FILES_final  := $(B)/kokum_pib/final.v $(B)/kokum_pib/final_ss.spef $(B)/kokum_pib/final_ff.spef
+FLAT_TOP_FILES_placed := $(B)/kokum_pib/placed.v $(B)/kokum_pib/placed.def
+FLAT_VIEW_FILES        = $(FLAT_VIEWS)/pib_slice.lef $(FLAT_VIEWS)/pib_slice_ss.lib $(FLAT_VIEWS)/pib_slice_ff.lib
+FLAT_INPUTS            = $(FLAT_SLICE_FILES) $(FLAT_TOP_FILES_$(FLAT_STAGE)) $(FLAT_VIEW_FILES)
+FLAT_SOURCES := flow/flat_timing.tcl flow/common.tcl flow/kokum_pib/settings.tcl \
+                $(wildcard tools/hooks/*.tcl) $(wildcard constraints/kokum_pib.*.sdc constraints/pib_slice.*.sdc)
+
+$(if $(FLAT_TOP_FILES_$(FLAT_STAGE)),,$(error FLAT_STAGE is final or placed, not $(FLAT_STAGE)))
+
+FLAT_TOP_SPEF_final  = $(B)/kokum_pib/final_$(1).spef
+FLAT_TOP_SPEF_placed = $(FLAT_OUT)/kokum_pib_estimate.spef
+FLAT_ESTIMATE_placed = $(FLAT_OUT)/kokum_pib_estimate.spef
+
+# $(call flat_env,LINK_CORNER_MODE), as in the name of a session's marker
+flat_part = $(word $(2),$(subst _, ,$(1)))
+flat_env = DESIGN_TOP=kokum_pib LEVEL_OUT=$(FLAT_OUT) FLAT_STAGE=$(FLAT_STAGE) \
+  FLAT_LINK=$(call flat_part,$(1),1) FLAT_MODE=$(call flat_part,$(1),3) \
+  FLAT_CORNER=$(subst s,S,$(subst f,F,$(call flat_part,$(1),2))) \
+  MACRO_LEFS="$(MACRO_LEFS_pib_slice)" MACRO_LIBS_SS="$(MACRO_LIBS_SS_pib_slice)" \
+  MACRO_LIBS_FF="$(MACRO_LIBS_FF_pib_slice)" \
+  FLAT_TOP_NETLIST=$(firstword $(FLAT_TOP_FILES_$(FLAT_STAGE))) \
+  FLAT_TOP_SPEF=$(call FLAT_TOP_SPEF_$(FLAT_STAGE),$(call flat_part,$(1),2)) \
+  FLAT_TOP_SDC=constraints/kokum_pib.$(call flat_part,$(1),3).sdc \
+  FLAT_SLICE_NETLIST=$(B)/pib_slice/final.v FLAT_SLICE_SPEF=$(B)/pib_slice/final_$(call flat_part,$(1),2).spef \
+  FLAT_SLICE_SDC=constraints/pib_slice.$(call flat_part,$(1),3).sdc \
+  FLAT_VIEW_LEF=$(FLAT_VIEWS)/pib_slice.lef FLAT_VIEW_LIB=$(FLAT_VIEWS)/pib_slice_$(call flat_part,$(1),2).lib
+
+$(FLAT_OUT)/inputs.stamp: FORCE $(FLAT_INPUTS)
+	@$(call stamp,$(FLAT_INPUTS) $(FLAT_SOURCES),$(FLAT_STAGE) $(FLAT_VIEWS))
+
+$(FLAT_OUT)/kokum_pib_estimate.spef: $(FLAT_OUT)/inputs.stamp
+	@rm -f $@
+	$(call flat_env,estimate_ss_func) FLAT_TOP_DEF=$(B)/kokum_pib/placed.def \
+	  $(PNR_RUN) flow/flat_timing.tcl > $(FLAT_OUT)/estimate.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLAT_OUT)/estimate.log; exit 1; }
+
+# A session's marker is only written when the script ends cleanly, so that a
+# failed session never leaves figures behind that look current. The marker's
+# name gives the link, corner and mode; $* would not, because the flat
+# sessions match two static pattern rules.
+FLAT_DONE := $(foreach link,$(FLAT_LINKS),$(FLAT_CASES:%=$(FLAT_OUT)/$(link)_%.done))
+
+$(FLAT_DONE): $(FLAT_OUT)/%.done: $(FLAT_OUT)/inputs.stamp $(FLAT_ESTIMATE_$(FLAT_STAGE))
+	@rm -f $@
+	$(call flat_env,$(basename $(@F))) $(PNR_RUN) flow/flat_timing.tcl > $(@:.done=.log) 2>&1 \
+	  || { tail -20 $(@:.done=.log); echo "flat timing session failed, see $(@:.done=.log)"; exit 1; }
+	@touch $@
+
+$(FLAT_CASES:%=$(FLAT_OUT)/flat_%.done): $(FLAT_OUT)/flat_%.done: $(FLAT_OUT)/views_%.done $(FLAT_OUT)/slice_%.done
+
+.PHONY: flat-timing check-case-flat
+flat-timing: $(FLAT_CASES:%=$(FLAT_OUT)/flat_%.done)
+	@awk '!seen[$$1]++' $(FLAT_CASES:%=$(FLAT_OUT)/flat_%_summary.txt) > $(FLAT_OUT)/flat_summary.txt
+	@cat $(FLAT_OUT)/flat_summary.txt
+	@if [ "$(FLAT_STAGE)" != final ]; then \
+	  echo "estimate: the top's wires come from its placement and its clocks are ideal"; fi
+
+flat-timing-%: $(FLAT_OUT)/flat_%.done ;
+
+# The script must refuse a slice SPEF that is missing, one of another design
+# that annotates nothing, and constraints under which the slice pins carry
+# no path. It runs on the slice alone, which takes a few seconds.
+FLAT_CASE_NETLIST ?= $(B)/pib_slice/final.v
+FLAT_CASE_SPEF    ?= $(B)/pib_slice/final_ss.spef
+FLAT_CASE_OUT     := $(B)/cases/flat
+
+# $(call flat_case,NAME,SPEF,SDC,MESSAGE) adds NAME to $$failed unless the
+# script fails with MESSAGE
+flat_case = log=$(FLAT_CASE_OUT)/$(1).log; \
+  DESIGN_TOP=kokum_pib LEVEL_OUT=$(FLAT_CASE_OUT) FLAT_STAGE=final FLAT_LINK=slice FLAT_CORNER=SS FLAT_MODE=func \
+    MACRO_LEFS="$(MACRO_LEFS_pib_slice)" MACRO_LIBS_SS="$(MACRO_LIBS_SS_pib_slice)" \
+    FLAT_SLICE_NETLIST=$(FLAT_CASE_NETLIST) FLAT_SLICE_SPEF=$(2) FLAT_SLICE_SDC=$(3) \
+    $(PNR_RUN) flow/flat_timing.tcl > $$log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q 'flat timing: .*$(4)' $$log; then echo "flat_timing.tcl refuses case $(1), as it must"; \
+  else tail -5 $$log; echo "flat_timing.tcl did not refuse case $(1) (exit $$status)"; failed="$$failed $(1)"; fi
+
+check-case-flat: $(FLAT_CASE_NETLIST) $(FLAT_CASE_SPEF)
+	@mkdir -p $(FLAT_CASE_OUT) && rm -f $(FLAT_CASE_OUT)/absent.spef
+	@failed=; \
+	  $(call flat_case,missing,$(FLAT_CASE_OUT)/absent.spef,constraints/pib_slice.func.sdc,is missing or empty); \
+	  $(call flat_case,other,tests/cases/flat_other_design.spef,constraints/pib_slice.func.sdc,annotates no driver); \
+	  $(call flat_case,unclocked,$(FLAT_CASE_SPEF),tests/cases/flat_unclocked.sdc,no setup or hold path); \
+	  if [ -n "$$failed" ]; then echo "check-case-flat failed:$$failed"; exit 1; fi
