@@ -1,13 +1,13 @@
 Runs
 ====
 
-Every figure is at the SS corner with the constraints' 5% derates and 30 ps
-setup uncertainty, on placement with estimated wires and ideal clocks. WNS
-and TNS are as the steps aim at them (the sign-off aim of the layout tool);
-the constraints' own reading follows in brackets where it was read. Hold is
-not timed before the clock tree, and no run has reached detailed routing, so
-there is no DRC count yet. The SRAMs have a typical view only, so every
-figure that rests on them is an estimate.
+Every setup figure is at the SS corner with the constraints' 5% derates and 30
+ps setup uncertainty, and every hold figure at the FF corner with 10 ps. Up to
+placement, wires are estimated and clocks ideal; after the clock tree, clocks
+are propagated, and after routing, parasitics are extracted. WNS and TNS are as
+the steps aim at them (the sign-off aim of the layout tool); the constraints'
+own reading follows in brackets where it was read. The SRAMs have a typical view
+only, so every figure that rests on them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +93,42 @@ figure that rests on them is an estimate.
      - not run
      - not run
      - 87.83%
+   * - depth 16, slice chains by side (``f3d0ff0``)
+     - slice
+     - placed, global route
+     - +131.6 (+199.0)
+     - 0 (0)
+     - not run
+     - 0
+     - not run
+     - 53.41%
+   * - depth 16, slice chains by side (``f3d0ff0``)
+     - top
+     - placed, global route
+     - -49.7 (+114.5)
+     - -82.9 (0)
+     - not run
+     - 12,564
+     - not run
+     - 87.68%
+   * - first full pass, SRAMs abutted
+     - slice
+     - routed, GDS
+     - +58.0 (+129.6)
+     - 0
+     - +7.3
+     - 1
+     - 8
+     - 57.0%
+   * - SRAM stacks 0.54 um apart
+     - slice
+     - routed, GDS
+     - +30.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 56.30%
 
 Utilization counts cells, taps and macros over the core, so at the top it
 holds the slices. The placed DEF of each level passes the early sign-off run
@@ -104,6 +140,10 @@ holds the slices. The placed DEF of each level passes the early sign-off run
   the top from closing.
 - ``ci_checks.rst``: the equivalence job, and the floorplan and scan check,
   each seen failing on a bad input.
+- ``top_channel.rst``: where the north channel's overflow comes from, and the
+  placement trials that did not cure it.
+- ``slice_first_pass.rst``: the slice's clock tree, routing, GDS and its first
+  whole sign-off run.
 
 ``pib_slice_placed.png`` and ``kokum_pib_placed.png`` are written by
 ``make picture-pib_slice`` and ``make picture-kokum_pib`` (``flow/picture.tcl``)
