@@ -3,7 +3,7 @@ Slice first full pass: clock tree, routing, GDS and a whole sign-off run
 
 The slice went from placement through the new stages (``flow/cts.tcl``,
 ``flow/route.tcl``, ``flow/finish.tcl``) to GDS, then through one whole
-``signoff run`` (out folder ``slice_full1``, commit ``e1c0d51`` for the flow,
+``signoff run`` (out folder ``slice_full1``, commit ``13ec7df`` for the flow,
 the RTL as at ``8723609``).
 
 .. list-table::
