@@ -150,7 +150,7 @@ check-case-cells:
 
 check-own-cases:
 	@failed=; \
-	  for target in $(OWN_LEVELS:%=check-case-fourstate-%) check-case-cells $(OWN_LEVELS:%=check-case-scan-%); do \
+	  for target in $(OWN_LEVELS:%=check-case-fourstate-%) check-case-cells $(OWN_LEVELS:%=check-case-scan-%) check-case-gds; do \
 	    $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) $$target || failed="$$failed $$target"; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "bad-input cases failed:$$failed"; exit 1; fi; \
