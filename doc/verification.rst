@@ -58,6 +58,18 @@ Every ring frame is checked byte by byte one cycle after it enters: hop count,
 operation bits 7 and 6, address and data. Counters are read back 250 ns after
 each chunk.
 
+The bench drives the slice's inputs from module variables, which one process
+copies from the bench's interface. Verilator 5.046 did not recompute netlist
+gates whose only inputs were interface signals written from a class, so in the
+gate-level runs the ring node's hop decode kept its value from time 0 and the
+``ring`` run failed on both netlists. The copy changes no timing, since
+stimulus changes at falling edges.
+
+The RTL's assertions judge nothing before the first reset of their unit, and
+their flags start at 0. The gate-level runs start from random and all-ones
+states, where the top's copies of the slice resets start released for up to
+four edges, which the interface allows.
+
 Runs
 ----
 

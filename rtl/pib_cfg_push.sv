@@ -181,7 +181,9 @@ module pib_cfg_push #(
 
   // Copies change only while pending
   // The check waits for a first reset, so a random power-up state is not judged.
-  logic reset_seen;
+  // The flag starts low, because a reset input that comes from a register, as in
+  // the top, holds a random value for the first edges.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

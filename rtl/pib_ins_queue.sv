@@ -87,7 +87,9 @@ module pib_ins_queue
 
   // CHECKS
   // The check waits for a first reset, so a random power-up state is not judged.
-  logic reset_seen;
+  // The flag starts low, because a reset input that comes from a register, as in
+  // the top, holds a random value for the first edges.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -68,8 +68,15 @@ module pib_post_buffer #(
   end
 
   // A credit can only come back for a word that was sent.
+  // The check waits for a first reset, so a random power-up state is not judged.
+  // The flag starts low, because a reset input that comes from a register, as in
+  // the top, holds a random value for the first edges.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && pst_credit) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && pst_credit) begin
       a_credit_return: assert (credits != 2'(pib_pkg::PST_CREDITS));
     end
   end

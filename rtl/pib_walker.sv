@@ -278,8 +278,15 @@ module pib_walker (
   end
 
   // A stored key holds 1 to 1,024 offsets.
+  // The check waits for a first reset, so a random power-up state is not judged.
+  // The flag starts low, because a reset input that comes from a register, as in
+  // the top, holds a random value for the first edges.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && issue_header) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && issue_header) begin
       a_offset_count: assert ((head_count != 11'd0) && (head_count <= 11'd1024));
     end
   end

@@ -62,35 +62,83 @@ module pib_slice_tb;
     .ring_clk (ring_clk)
   );
 
+  // SLICE INPUTS
+  // The slice takes module copies of its inputs, made by a process that waits on the
+  // interface. The simulator never re-evaluates logic whose only inputs are interface
+  // signals that a class writes, so in a netlist the gates that decode the ring byte
+  // alone were computed once at time 0 and never again.
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic         ins_open;
+  logic [1:0]   ins_valid;
+  logic         ins_pair;
+  logic         ins_close;
+  logic [63:0]  ins_key0;
+  logic [31:0]  ins_off0;
+  logic [15:0]  ins_idx0;
+  logic [63:0]  ins_key1;
+  logic [31:0]  ins_off1;
+  logic [15:0]  ins_idx1;
+  logic         pst_credit;
+  logic         ring_i_valid;
+  logic [7:0]   ring_i_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [3:0]   scan_in;
+
+  initial forever begin
+    rst_n        = pins.rst_n;
+    ring_rst_n   = pins.ring_rst_n;
+    ins_open     = pins.ins_open;
+    ins_valid    = pins.ins_valid;
+    ins_pair     = pins.ins_pair;
+    ins_close    = pins.ins_close;
+    ins_key0     = pins.ins_key0;
+    ins_off0     = pins.ins_off0;
+    ins_idx0     = pins.ins_idx0;
+    ins_key1     = pins.ins_key1;
+    ins_off1     = pins.ins_off1;
+    ins_idx1     = pins.ins_idx1;
+    pst_credit   = pins.pst_credit;
+    ring_i_valid = pins.ring_i_valid;
+    ring_i_data  = pins.ring_i_data;
+    scan_en      = pins.scan_en;
+    test_mode    = pins.test_mode;
+    scan_in      = pins.scan_in;
+    @(pins.rst_n, pins.ring_rst_n, pins.ins_open, pins.ins_valid, pins.ins_pair, pins.ins_close,
+      pins.ins_key0, pins.ins_off0, pins.ins_idx0, pins.ins_key1, pins.ins_off1, pins.ins_idx1,
+      pins.pst_credit, pins.ring_i_valid, pins.ring_i_data, pins.scan_en, pins.test_mode, pins.scan_in);
+  end
+
   pib_slice dut (
     .clk          (clk),
-    .rst_n        (pins.rst_n),
+    .rst_n        (rst_n),
     .ring_clk     (ring_clk),
-    .ring_rst_n   (pins.ring_rst_n),
-    .ins_open     (pins.ins_open),
-    .ins_valid    (pins.ins_valid),
-    .ins_pair     (pins.ins_pair),
-    .ins_close    (pins.ins_close),
-    .ins_key0     (pins.ins_key0),
-    .ins_off0     (pins.ins_off0),
-    .ins_idx0     (pins.ins_idx0),
-    .ins_key1     (pins.ins_key1),
-    .ins_off1     (pins.ins_off1),
-    .ins_idx1     (pins.ins_idx1),
+    .ring_rst_n   (ring_rst_n),
+    .ins_open     (ins_open),
+    .ins_valid    (ins_valid),
+    .ins_pair     (ins_pair),
+    .ins_close    (ins_close),
+    .ins_key0     (ins_key0),
+    .ins_off0     (ins_off0),
+    .ins_idx0     (ins_idx0),
+    .ins_key1     (ins_key1),
+    .ins_off1     (ins_off1),
+    .ins_idx1     (ins_idx1),
     .sl_full      (pins.sl_full),
     .sl_idle      (pins.sl_idle),
     .pst_valid    (pins.pst_valid),
     .pst_hdr      (pins.pst_hdr),
     .pst_last     (pins.pst_last),
     .pst_data     (pins.pst_data),
-    .pst_credit   (pins.pst_credit),
-    .ring_i_valid (pins.ring_i_valid),
-    .ring_i_data  (pins.ring_i_data),
+    .pst_credit   (pst_credit),
+    .ring_i_valid (ring_i_valid),
+    .ring_i_data  (ring_i_data),
     .ring_o_valid (pins.ring_o_valid),
     .ring_o_data  (pins.ring_o_data),
-    .scan_en      (pins.scan_en),
-    .test_mode    (pins.test_mode),
-    .scan_in      (pins.scan_in),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
     .scan_out     (pins.scan_out)
   );
 
