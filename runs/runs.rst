@@ -142,8 +142,8 @@ holds the slices. The placed DEF of each level passes the early sign-off run
   each seen failing on a bad input.
 - ``top_channel.rst``: where the north channel's overflow comes from, and the
   placement trials that did not cure it.
-- ``slice_first_pass.rst``: the slice's clock tree, routing, GDS and its first
-  whole sign-off run.
+- ``slice_first_pass.rst``: the slice's clock tree, routing, GDS and its
+  whole sign-off runs (``slice_full2`` ends SIGNOFF PASS).
 
 ``pib_slice_placed.png`` and ``kokum_pib_placed.png`` are written by
 ``make picture-pib_slice`` and ``make picture-kokum_pib`` (``flow/picture.tcl``)

@@ -80,3 +80,25 @@ so its cause lies before the layout. The power figure is 53.1 mW, of which
 48.4 mW is the SRAMs' stated power, and the clock latency 254 ps with 20 ps of
 skew. The sign-off notes that every path through an SRAM is an estimate, since
 the SRAMs have a typical timing view only.
+
+Second whole run
+----------------
+
+The gate-level failure came from the simulator, not the netlist: Verilator
+5.046 left the gates fed only by interface signals that the bench's class wrote
+at their values from time 0, so the ring node's hop decode never changed. The
+bench now drives the slice from module copies of those signals, and the slice's
+assertions wait for their unit's first reset (commit ``bcccaa2``; the netlists
+synthesize byte for byte as before, so the layout stands). The whole run
+``slice_full2`` on that commit, with ``--record``, wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        setup_slack_ns=0.109328 hold_slack_ns=0.010232
+   PASS  ir, drc, lvs, routing, clocks, electrical, mutants, coverage, equiv, rtl
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pib_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The drc check ran the deck on 39 of the die's 195 windows, and the SRAMs' paths
+are estimates from their typical views, as the sign-off notes say.
