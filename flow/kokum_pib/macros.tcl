@@ -16,4 +16,9 @@ foreach name $slices {
   place_macro -macro_name $name -location [list $x $channel_height] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
   set x [expr {$x + $slice_width + $slice_gap}]
+
+  # A wide gap follows each slice that wide_gaps names.
+  if {[lsearch -exact $wide_gaps [lsearch -exact $slices $name]] >= 0} {
+    set x [expr {$x - $slice_gap + $wide_gap}]
+  }
 }

@@ -6,7 +6,8 @@ set slice_master [[ord::get_db] findMaster pib_slice]
 set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
-set core_width  [expr {$slice_count * $slice_width + ($slice_count + 1) * $slice_gap}]
+set core_width  [expr {$slice_count * $slice_width + ($slice_count + 1) * $slice_gap \
+  + [llength $wide_gaps] * ($wide_gap - $slice_gap)}]
 set core_height [expr {$slice_height + 2 * $channel_height}]
 # The width is held to whole sites. The height is not held to whole rows, or
 # the north channel would grow past its limit; its last partial row is left out.

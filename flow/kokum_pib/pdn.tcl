@@ -28,6 +28,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# The M6 straps of a wide gap find no M9 strap to join, so the gap's rows
+# would be fed along 148 um of M5 from the two channels alone. The M5 straps
+# take every M8 strap that crosses them instead, one mesh pitch apart; in the
+# south channel these vias also join the M5 straps to the M8 strap there.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+
 # SLICES
 # The slices' M6 supply pins meet the M9 straps in via stacks through M7 and M8.
 define_pdn_grid -name slices -macro -cells pib_slice -voltage_domains CORE -halo 0

@@ -1,20 +1,23 @@
 # FLOORPLAN
 set slice_count       8
 set slice_gap         3.456     ;# between slices and at both ends, for the ring and power
+set wide_gap          12.0      ;# as wide as the channels may be
+set ring_gap          2         ;# the slice followed by a wide gap for the ring node's seed words
+set seed_gap          3         ;# the slice followed by a wide gap for the core seed copy and the hash
+set wide_gaps         [list $ring_gap $seed_gap]
 set channel_height    12.0      ;# north and south channels, the most the plan allows
 set macro_halo        0.54
-set hash_span         500.0     ;# centre of the north channel that holds the hash
-set hash_density      100       ;# percent; 100 sets no cap
+set west_cap_density  25        ;# percent, north channel west of the dispatch
+set west_cap_margin   40.0      ;# um left free west of the dispatch span
 set tap_distance      25.0
 set tap_cell          TAPCELL_ASAP7_75t_L
 
 # PINS
 set north_pins {rec_* cap_* clk rst_n}
-set north_span 240.0
-set key_ports  {rec_key0 rec_key1}
+set north_span 120.0
 set key_bits   64
-set key_pin_spacing 0.096    ;# two M5 tracks
-set key_pins_in_order 0
+set dispatch_width 56.0         ;# the record pins and the registers under them
+set stage_rows 6                ;# rows of the north channel for each register stage
 set south_pins {post_*}
 set south_span 240.0
 set west_pins  {ring_clk ring_rst_n ring_i_* scan_en test_mode}
@@ -56,7 +59,7 @@ set scan_never_last {*stage1*}
 set scan_chain_limit 2000
 
 # PLACEMENT
-set place_density     0.60
+set place_density     0.70      ;# the seed gap holds its hash cells only from 0.7 on
 set place_options   {}
 set setup_margin      20        ;# ps kept at placement for the capacitance that the kit update adds
 set repair_rounds     2         ;# a second round on legal places mends the long channel wires
