@@ -60,8 +60,8 @@ finding, and its state on the commit named in the README.
    * - R9
      - The north channel's centre needed 110% of the tracks that global routing leaves with two seed copies and a dense hash cluster.
      - medium
-     - One seed copy in the core; hash cells spread at about 30% density over the centre 500 um by a partial blockage.
-     - top placement and global route (run records); the channel still overflows, see the README
+     - One seed copy in the core. The 30% spread of the hash over the channel centre did not hold at the measured size (12,564 overflow), so the seed copy and the hash stand in a 12 um gap between slices 3 and 4, where their wiring runs north to south (overflow 25).
+     - top placement and global route, run record ``runs/top_channel.rst``
    * - R10
      - About 2,900 XOR and XNOR cells at the top; with xp5 drives, replacing them would exceed the ECO's 8% before any repair.
      - medium

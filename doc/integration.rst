@@ -10,7 +10,7 @@ beyond the ports and registers, which are specified in the interface note
 Placement and pins
 ------------------
 
-The block is a strip of about 1,000 x 165 um, meant to sit between the capture
+The block is a strip of 1,016 x 172 um, meant to sit between the capture
 engine to the north and the storage writer to the south.
 
 .. list-table::

@@ -61,7 +61,7 @@ Edges are counted from the edge that captures a record at the port.
      - top, north centre
    * - 2
      - hash stage A (partial XOR sums of both keys), key-pair compare
-     - top, north centre
+     - top, seed gap between slices 3 and 4
    * - 3
      - hash stage B, pair merge and route, dispatch launch register of each trunk
      - top, north centre
@@ -291,20 +291,37 @@ buffer sit between the offset and sort columns above the south pins.
    * - scan pins
      - west and east
 
-Strip. The eight slices stand in one row, about 1,000 x 160 um (6.2:1), with
-the records entering at the centre of the north edge, the posting lists leaving
-at the centre of the south edge, and the ring entering west and leaving east.
-The north and south channels are at most 12 um wide, and the gaps between slices
-carry only the ring and power.
+Strip. The eight slices stand in one row, 1,016 x 172 um (5.9:1), with the
+records entering at the centre of the north edge, the posting lists leaving at
+the centre of the south edge, and the ring entering west and leaving east. The
+north and south channels are 12 um high. Most gaps between slices are 3.5 um
+and carry only the ring and power. Two gaps are 12 um wide and hold top logic:
 
-Channel tracks. A 12 um channel holds 250 horizontal tracks on M4 (0.048 um
-pitch) and 187 on M6 (0.064 um pitch), about 400 after the M6 straps. At the
-north centre about 330 nets cross: each trunk carries two lanes of key, offset
-and indices (224 bits), the pair, close and open bits and 8 valid bits, and the
-record buses and hash cells add local nets. The hash cells are spread at about
-30% density over the centre 500 um by a partial placement blockage, so that they
-leave room for the trunks. The south channel carries at most two 130-bit streams
-and their credits at any point.
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Contents
+   * - between slices 3 and 4 (seed gap)
+     - the core's seed copy (1,216 flops) and both hashes' AND and XOR cones
+   * - between slices 2 and 3 (ring gap)
+     - the top ring node's 38 seed words in the ring domain and their read mux
+
+Channel tracks. A column of the north channel holds about 450 horizontal tracks
+on M2, M4 and M6 after the 0.25 layer adjustment. Each dispatch trunk takes one
+track a bit (about 235) at every x from slice 0's pins to slice 7's, since every
+bit leaves the centre both ways, which leaves about 215 tracks for the rest. The
+hash with its seed copy is a crossbar of 64 key bits by 19 outputs by two keys
+(1,216 seed flops, 2,432 AND gates and about 2,300 XOR gates) and needs far more
+than that wherever it lies along the channel: placed there, it left 12,564
+overflow at global route. In the seed gap its wiring runs north to south on M3,
+M5 and M7 instead. The record pins stand in a fixed order over a 56 um span
+centred on the seed gap, and the port and pipeline registers are fixed right
+under them. The seed transfer word reaches the seed copy through the south
+channel. The north channel west of the dispatch span is capped at 25% density
+during global placement, so that no cluster settles over the west trunk. The
+south channel carries at most two 130-bit streams and their credits at any
+point.
 
 Metal and grid. Slice signals route on M1 to M6, top signals on M1 to M7 (M7
 only over the slices), and M8 and M9 carry power. The slice has M1 and M2 rails,
