@@ -1,11 +1,13 @@
 Kokum-PIB design review
 =======================
 
-The plan was reviewed twice against the requirements by readers who had no part
-in writing it. Each worked concrete cases through it and reported only faults
-it could show. The findings below are fixed in the plan (Kokum-PIB plan) and the
-interface note (Kokum-PIB interface). R1 to R11 come from the first review and
-S1 to S6 from the second. The last column names the test or run that covers each
+The plan was reviewed three times against the requirements by readers who had
+no part in writing it. Each worked concrete cases through it and reported only
+faults it could show. The findings below are fixed in the plan (Kokum-PIB plan)
+and the interface note (Kokum-PIB interface), or say why not. R1 to R11 come
+from the first review, S1 to S6 from the second and T1 to T4 from the third,
+which read the move of the hash and the ring node's seed words into two wide
+gaps between slices. The last column names the test or run that covers each
 finding, and its state on the commit named in the README.
 
 .. list-table::
@@ -102,3 +104,23 @@ finding, and its state on the commit named in the README.
      - medium
      - A replacement cost of 3 per full adder and 2 per half adder or majority cell, at most 4% of a level, counted at every synthesis.
      - own cell check at every synthesis and placement (``make check-own``, in CI)
+   * - T1
+     - The seed gap's cells take about 66% of its 1,680 um2, so at the slices' 53% the gap would have to be 14.8 um wide, over the 12 um limit, and the hash may spill back into the north channel.
+     - high
+     - None in the floorplan yet: the gap places at a target density of 0.70 with 25 overflow at global route, and the plan now has its fill read after every stage. The review's fallback is to split the hash by output over two 12 um gaps.
+     - top placement and global route (``runs/top_channel.rst``); clock tree and routing of the top still to come
+   * - T2
+     - The ring node sits between slices 3 and 4 in the ring order, but its seed words stand in the gap west of slice 3, and the wires between them cross slice 3 in a channel with no budget for them.
+     - medium
+     - Only the transfer word (about 40 wires) crosses, in the south channel under slice 3, which the plan now budgets at about 304 of 450 tracks; the frame stage stays at the ring pins.
+     - top global route (overflow 25)
+   * - T3
+     - The plan kept M7 to the area over the slices, while the gap's wiring and its via stacks need M7 in the gap.
+     - low
+     - The plan allows the top M1 to M7 everywhere, as the requirements do.
+     - plan text
+   * - T4
+     - The south channel's budget named only the two streams, and the seed word's crossing had no stated delay limit.
+     - low
+     - The budget counts the word, and the crossing is bounded by the 1 ns maximum delay between the clocks.
+     - top constraints (``set_max_delay`` between ``clk`` and ``ring_clk``)

@@ -30,7 +30,7 @@ engine to the north and the storage writer to the south.
 The pin order along each long edge is written by the flow into the block's LEF
 (``make abstract``), which is the reference for routing to the block.
 
-Signals of the block route on M1 to M7, and M7 only over the slices. M8 and M9
+Signals of the block route on M1 to M7, and over the slices on M7 alone. M8 and M9
 carry power: the block's supply mesh ends on M9, where the chip's bump array
 feeds it at most 50 um apart per rail.
 

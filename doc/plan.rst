@@ -319,12 +319,26 @@ M5 and M7 instead. The record pins stand in a fixed order over a 56 um span
 centred on the seed gap, and the port and pipeline registers are fixed right
 under them. The seed transfer word reaches the seed copy through the south
 channel. The north channel west of the dispatch span is capped at 25% density
-during global placement, so that no cluster settles over the west trunk. The
-south channel carries at most two 130-bit streams and their credits at any
-point.
+during global placement, so that no cluster settles over the west trunk.
 
-Metal and grid. Slice signals route on M1 to M6, top signals on M1 to M7 (M7
-only over the slices), and M8 and M9 carry power. The slice has M1 and M2 rails,
+The seed gap is the densest part of the top: its cells take about 66% of its
+1,680 um2, against 53% in a slice, and it places only at a target density of
+0.70. The clock tree, hold repair and the spare cells must fit in the rest, so
+the gap's fill is read after every stage.
+
+The ring node's seed words stand in the ring gap, west of slice 3, while the
+node sits between slices 3 and 4 in the ring order. Its frame stage stays by the
+ring pins of slices 3 and 4, and only the transfer word (32 data bits, the word
+index, request and acknowledge, about 40 wires) runs from the ring gap to the
+seed gap, through the south channel under slice 3. Under slice 3 the south
+channel then carries two 130-bit streams with their credits and that word,
+about 304 tracks of about 450. The word's path is about 410 um and is bounded
+by the 1 ns maximum delay of every crossing between the two clocks, while the
+core takes it at least 10 core cycles after the request.
+
+Metal and grid. Slice signals route on M1 to M6, top signals on M1 to M7 (over
+the slices M7 alone), and M8 and M9 carry power. In the wide gaps the top's
+wiring runs north to south on M3, M5 and M7. The slice has M1 and M2 rails,
 M5 and M6 straps and its supply pins on M6. The top has the same in the
 channels, and an M8 and M9 mesh joined to the slices' M6 pins by via stacks
 through M7.
