@@ -112,7 +112,7 @@ finding, and its state on the commit named in the README.
    * - T2
      - The ring node sits between slices 3 and 4 in the ring order, but its seed words stand in the gap west of slice 3, and the wires between them cross slice 3 in a channel with no budget for them.
      - medium
-     - Only the transfer word (about 40 wires) crosses, in the south channel under slice 3, which the plan now budgets at about 304 of 450 tracks; the frame stage stays at the ring pins.
+     - Kept, with the crossing budgeted: the ring's 18 wires run back to the gap and on to slice 4 on the ring clock, and the transfer word (about 40 wires) crosses in the south channel under slice 3, about 304 of 450 tracks there. The review's fix, moving the node between slices 2 and 3 in the ring order, would change the register map's node numbers.
      - top global route (overflow 25)
    * - T3
      - The plan kept M7 to the area over the slices, while the gap's wiring and its via stacks need M7 in the gap.

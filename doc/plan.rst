@@ -326,13 +326,14 @@ The seed gap is the densest part of the top: its cells take about 66% of its
 0.70. The clock tree, hold repair and the spare cells must fit in the rest, so
 the gap's fill is read after every stage.
 
-The ring node's seed words stand in the ring gap, west of slice 3, while the
-node sits between slices 3 and 4 in the ring order. Its frame stage stays by the
-ring pins of slices 3 and 4, and only the transfer word (32 data bits, the word
-index, request and acknowledge, about 40 wires) runs from the ring gap to the
-seed gap, through the south channel under slice 3. Under slice 3 the south
-channel then carries two 130-bit streams with their credits and that word,
-about 304 tracks of about 450. The word's path is about 410 um and is bounded
+The ring node stands in the ring gap, west of slice 3, while it sits between
+slices 3 and 4 in the ring order. Its frame stage is placed there with its seed
+words, so the ring's byte and valid run from slice 3's east edge back to the gap
+and on to slice 4 (18 wires crossing slice 3 twice, on the ring clock). The
+transfer word (32 data bits, the word index, request and acknowledge, about 40
+wires) runs from the ring gap to the seed gap through the south channel under
+slice 3, which then carries two 130-bit streams with their credits and that
+word, about 304 tracks of about 450. The word's path is about 410 um and is bounded
 by the 1 ns maximum delay of every crossing between the two clocks, while the
 core takes it at least 10 core cycles after the request.
 
