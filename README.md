@@ -22,46 +22,59 @@ the integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full
-size on their designed floorplans, with placed timing within 50 ps of the period
-at both levels, and both testbenches pass with their mutant bars met. The slice
-has gone through the clock tree, routing and GDS once. The top's north channel
-still overflows at global route, so the top has not been routed, and no whole
-sign-off run has been made at either level.
+The design is **not signed off**. The slice `pib_slice` is routed and its
+whole sign-off run ends SIGNOFF PASS (run `slice_full2`, commit `bcccaa2`).
+The top `kokum_pib` is placed on its designed floorplan with timing met and the
+global route nearly clean, but it has not been routed, so the top has had no
+whole sign-off run and the block as a whole is open.
 
-Figures below are from commit `f3d0ff0` (`make all` and `make check` on a clean clone) unless a row names another run.
+Figures come from the run and commit named in each cell. Setup is at SS and
+hold at FF; "aim" is the layout tool's reading with sign-off's factors, and the
+constraints' own reading follows in brackets.
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
-| Core clock, setup at SS (placed, aim / constraints) | 1.0 ns, WNS no worse than -50 ps at placement | +131.6 / +199.0 ps | -49.7 / +114.5 ps |
-| Setup and hold after routing (SS / FF) | met | first pass in progress | not routed |
-| Global route overflow | 0 | 0 | 12,564 |
-| Detailed route DRC | 0 | first pass in progress | not routed |
-| Cells (synthesis / placed) | about 22,000 and 16,000 | 19,247 / 21,047 | 33,732 / 40,349 |
-| Slice utilization | 53% | 53.41% | - |
-| Channel width | at most 12 um | - | 12.0 um |
-| SLVT share (placed) | at most 25% | 0.66% | 9.71% |
+| Setup at placement, aim (constraints) | WNS no worse than -50 ps | +131.6 (+199.0) ps, `f3d0ff0` | +36.1 (+106.9) ps, `edec338` |
+| Setup and hold, routed and extracted | met | +109.3 and +10.2 ps (`slice_full2`) | not routed |
+| Global route overflow | 0 | 0 | 25, `edec338` |
+| Router and DRC faults | 0 | 0 (`slice_full2`) | not routed |
+| Static IR drop | 1% slice, 2% top (3% in all) | 0.77% (`slice_full2`) | not run |
+| Whole sign-off | SIGNOFF PASS | PASS (`slice_full2`) | not run |
+| Cells (synthesis / placed) | about 22,000 and 16,000 | 19,247 / 26,545 routed | 33,732 / 39,639, `edec338` |
+| Slice utilization | 53% | 53.41% placed, 56.30% routed | - |
+| Channel width | at most 12 um | - | 12.0 um (two 12 um gaps between slices hold top logic) |
+| SLVT share | at most 25% | 0.66% placed | 9.71% placed, `f3d0ff0` |
 | Banned classes, ECO replacement cost | 0 after the ECO | 0, 0.00% | 0, 0.00% |
 | Inserts per cycle into one slice | at least 0.5 | 0.500 (slice bench `sustain`) | - |
 | Records per cycle | at least 2.0 | - | 2.000 (top bench `workload`) |
 | Drain, close to last word | at most 10,000 cycles | - | 7,224 (top bench `full_chunk`) |
-| Mutants, all modules / control | 26 of 30, 14 of 20 | 28 / 20 | 27 / 18 (run `top_mut1`, commit `8723609`) |
-| Coverage, lines / branches | 90% from RTL freeze | not measured yet | 100% / 99.2% (run `top_cov1`, commit `8723609`) |
-| Static IR drop | 3% (1% slice, 2% top) | not run | not run |
-| DRC, LVS, antennas, whole sign-off | pass | not run | not run |
+| Mutants, all modules / control | 26 of 30, 14 of 20 | 28 / 20 (`slice_full2`) | 27 / 18 (`gs_top_mut`, `bcccaa2`) |
+| Coverage, lines / branches | 90% | 100% / 99.4% (`slice_full2`) | 100% / 99.2% (`top_cov1`, `8723609`) |
+| Gate-level bench | passes | synthesized and final (`slice_full2`) | synthesized only (`gs_top_gs`) |
+
+The SRAMs have a typical timing view only, so every figure that rests on them is
+an estimate. The run records are in `runs/` (`runs/runs.rst` holds the table of
+runs).
 
 ## Open
 
-- The top's north channel overflows at global route (12,564 on M2, M4 and M6), in the 300 um west
-  of the record pins where the hash cones and the core's seed copy overlap the
-  west dispatch trunk. Run record `runs/top_placement.rst`.
-- No whole `signoff run` at either level yet, so IR drop, DRC, LVS, clock
-  skew at the port registers and the electrical limits are unjudged.
-- Flat timing across the hierarchy, gate-level simulation of the final
-  netlists, the kit update and its ECO, and RTL freeze are still to come.
-- The top's own logic is about 2.5 times the plan's estimate of 16,000 cells
-  (below the specification's cell limit); most of it is the merge chain.
+- The top has not been through the clock tree, routing or GDS on the committed
+  flow, so its timing after the tree, hold, IR drop, DRC, LVS and the other
+  layout checks are unjudged.
+- A rough power-grid estimate read about 90 mV of drop in the seed gap between
+  slices 3 and 4, which would break the top's 2% share. It is unchecked, and the
+  gap's grid is the first thing the top's IR run must judge
+  (`runs/top_channel.rst`).
+- The seed gap places only at a target density of 0.70 (review finding T1 in
+  `doc/design_review.rst`); the clock tree and hold buffers must still fit.
+- Flat timing across the hierarchy has run only on the placed top with
+  estimated wires. There, hold at the slice boundary read 20 to 53 ps worse flat
+  than through the slice's timing views, so the views are optimistic on hold.
+- The top's own logic is about 2.5 times the plan's estimate of 16,000 cells,
+  within the bar of 1.5 times the specification's 32,000; most of it is the
+  merge chain.
 - Mutant survivors that no port shows are listed in `doc/verification.rst`.
+- RTL freeze is not declared, and the kit update and its ECO are not started.
 
 ## Building and testing
 
@@ -75,7 +88,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence proof of that netlist against the RTL, the floorplan
 and scan target check, the early sign-off of both levels, and the project's own
 checks (four-state reset runs, cell counts and SLVT share, scan shift through
-every chain). It took 11 minutes on a clean clone.
+every chain). It took 11 minutes on a clean clone of commit `f3d0ff0`.
 
 Other targets:
 
