@@ -142,7 +142,99 @@ run_hook after_clock_tree
 # the other corner in view.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# BLOCK CLOCK OFFSETS
+# A hardened block's outputs come straight from registers at its edge, and
+# the top captures many of them through a single gate. The two clock paths
+# share little more than the root, so the early and late derates alone leave
+# such paths short of hold at the fast corner, however well the tree is
+# balanced. Each block is clocked a little later by buffers in front of its
+# clock pin, one at a time, while the worse of hold into it and hold out of
+# it improves and setup out of it stays above block_offset_setup_keep, or
+# where it was. The pin is found by the clock's name.
+proc worst_slack_of {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc own_registers {clock kind} {
+  lmap pin [all_registers -clock $clock $kind] {
+    expr {[get_property [get_cells -of_objects $pin] is_macro] ? [continue] : $pin}
+  }
+}
+
+# Takes an inserted buffer out again, its loads back on the net before it.
+proc remove_inserted_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set offsets {}
+foreach clock $block_offset_clocks {
+  set registers [own_registers $clock -clock_pins]
+  set data_pins [own_registers $clock -data_pins]
+  foreach inst [get_cells -hierarchical *] {
+    if {![get_property $inst is_macro] || [string match $sram_masters [get_property $inst ref_name]]} {
+      continue
+    }
+    set name [get_full_name $inst]
+    set clock_pin [get_pins -quiet $name/$clock]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    set hold_in [list -from $registers -to $inputs -path_delay min -scenes {ff shift_ff}]
+    set hold_out [list -from $outputs -to $data_pins -path_delay min -scenes {ff shift_ff}]
+    set setup_out [list -from $outputs -to $data_pins -path_delay max -scenes ss]
+    set slacks [list [worst_slack_of {*}$hold_in] [worst_slack_of {*}$hold_out] [worst_slack_of {*}$setup_out]]
+    set before $slacks
+    set buffers 0
+    while {$buffers < $block_offset_limit && [lindex $slacks 1] < [lindex $slacks 0]} {
+      set buffer [insert_buffer -buffer_cell $block_offset_buffer -load_pins $clock_pin \
+        -buffer_name block_clkbuf -net_name block_clknet]
+      estimate_parasitics -placement
+      set trial [list [worst_slack_of {*}$hold_in] [worst_slack_of {*}$hold_out] [worst_slack_of {*}$setup_out]]
+      if {min([lindex $trial 0], [lindex $trial 1]) <= min([lindex $slacks 0], [lindex $slacks 1])
+          || [lindex $trial 2] < min([lindex $slacks 2], $block_offset_setup_keep)} {
+        remove_inserted_buffer [get_full_name $buffer]
+        estimate_parasitics -placement
+        break
+      }
+      set slacks $trial
+      incr buffers
+    }
+    lappend offsets [format "%-12s %-8s %d buffers  hold in %6.1f to %6.1f  hold out %6.1f to %6.1f  setup out %6.1f to %6.1f" \
+      $name $clock $buffers [lindex $before 0] [lindex $slacks 0] [lindex $before 1] [lindex $slacks 1] \
+      [lindex $before 2] [lindex $slacks 2]]
+  }
+}
+set out [open $report_dir/cts_block_offsets.txt w]
+puts $out [join $offsets "\n"]
+close $out
+
+# HOLD
+# The delay cells in hold_cells are barred elsewhere, and serve hold repair
+# alone.
+if {[llength $hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[llength $hold_cells]} {
+  set_dont_use $hold_cells
+}
 run_hook after_repair
 
 # LEGALIZATION

@@ -32,6 +32,16 @@ estimate_parasitics -global_routing
 set groute_lines [corner_slack_lines]
 report_checks -path_delay max -corner ss -group_path_count 10 -format end > $report_dir/route_global_endpoints.txt
 
+# STOP ON OVERFLOW
+# The router itself goes on past overflow. The summary keeps the figures of
+# the global routes.
+if {$overflow_total > $route_overflow_limit} {
+  set out [open $report_dir/route_summary.txt w]
+  puts $out [join [concat $summary [lmap line $groute_lines {string cat groute_ $line}]] "\n"]
+  close $out
+  error "route: global route overflow $overflow_total, over the limit of $route_overflow_limit"
+}
+
 # ANTENNAS
 set antennas [check_antennas -report_file $report_dir/route_antennas_global.txt]
 if {$antennas > 0} {
@@ -40,7 +50,16 @@ if {$antennas > 0} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$route_options
+
+# The repair on extracted parasitics may mend hold with the same delay cells
+# as the clock tree stage.
+if {[llength $hold_cells]} {
+  unset_dont_use $hold_cells
+}
 run_hook after_detailed_route
+if {[llength $hold_cells]} {
+  set_dont_use $hold_cells
+}
 set antennas [check_antennas -report_file $report_dir/route_antennas.txt]
 
 # Each marker of the router's report starts with a line that names its type.

@@ -72,18 +72,27 @@ set route_adjustments {M2-M7 0.25}
 # CLOCK TREE
 set port_buffer       BUFx4f_ASAP7_75t_L
 set clock_wire_layer  M5        ;# the platform's clock wire estimate is about 2.7 times M5's resistance
-set cts_max_skew      25        ;# ps, within the 30 ps that sign-off allows at port registers
+set cts_max_skew      25        ;# ps, half the 50 ps (5% of the period) that sign-off allows at port registers
 set cts_max_slew      45        ;# ps, under the 60 ps limit at the typical corner
 set cts_buffers       {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts_options       {}
 set sram_masters      fakeram*
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set hold_margin       5         ;# ps
+set hold_margin       0         ;# ps, since the sign-off aim already holds what switching neighbours take
 set hold_buffer_percent 30
+# Delay cells for hold repair. At FF an HB4xp67 gives 2.6 times the delay of
+# a BUFx2 in 1.4 times its width. The platform bars every xp drive, these
+# among them, so they are freed for hold repair alone.
+set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set block_offset_clocks {clk}   ;# the slices' pin of each clock has its name
+set block_offset_buffer BUFx4f_ASAP7_75t_L
+set block_offset_limit  4
+set block_offset_setup_keep 10  ;# ps
 
 # ROUTE
 set antenna_margin    10
 set route_options     {}
+set route_overflow_limit 0      ;# tracks of global route overflow that detailed routing may take on
 
 # FINISH
 # A gap takes fillers of the threshold around it, so every threshold in use

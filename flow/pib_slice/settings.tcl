@@ -40,7 +40,7 @@ set route_adjustments {M2-M6 0.25}
 # CLOCK TREE
 set port_buffer       BUFx4f_ASAP7_75t_L
 set clock_wire_layer  M5        ;# the platform's clock wire estimate is about 2.7 times M5's resistance
-set cts_max_skew      25        ;# ps, within the 30 ps that sign-off allows at port registers
+set cts_max_skew      25        ;# ps, half the 50 ps (5% of the period) that sign-off allows at port registers
 set cts_max_slew      45        ;# ps, under the 60 ps limit at the typical corner
 set cts_buffers       {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts_options       {}
@@ -48,10 +48,13 @@ set sram_masters      fakeram*
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin       5         ;# ps, for hold that reads worse inside the top than alone
 set hold_buffer_percent 30      ;# each SRAM input needs about 50 ps of hold, three or four buffers
+set hold_cells        {}
+set block_offset_clocks {}
 
 # ROUTE
 set antenna_margin    10
 set route_options     {}
+set route_overflow_limit 0      ;# tracks of global route overflow that detailed routing may take on
 
 # FINISH
 # A gap takes fillers of the threshold around it, so every threshold in use
