@@ -129,6 +129,24 @@ only, so every figure that rests on them is an estimate.
      - 0
      - 0
      - 56.30%
+   * - seed copy and hash in a 12 um gap, ring words in another (``edec338``)
+     - top
+     - placed, global route
+     - +36.1 (+106.9)
+     - 0 (0)
+     - not run
+     - 25
+     - not run
+     - 86.13%
+   * - slice clock offsets, delay cells for hold (``build/ht``)
+     - top
+     - clock tree, global route
+     - -187.5 (+46.7)
+     - -679
+     - +5.0
+     - 763
+     - not run
+     - 86.66%
 
 Utilization counts cells, taps and macros over the core, so at the top it
 holds the slices. The placed DEF of each level passes the early sign-off run
@@ -144,6 +162,8 @@ holds the slices. The placed DEF of each level passes the early sign-off run
   placement trials that did not cure it.
 - ``slice_first_pass.rst``: the slice's clock tree, routing, GDS and its
   whole sign-off runs (``slice_full2`` ends SIGNOFF PASS).
+- ``top_clock_tree.rst``: the top's clock tree, hold at the slice boundary and
+  in the merge buffers, and the overflow that stops its routing.
 
 ``pib_slice_placed.png`` and ``kokum_pib_placed.png`` are written by
 ``make picture-pib_slice`` and ``make picture-kokum_pib`` (``flow/picture.tcl``)
