@@ -25,8 +25,9 @@ the integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 The design is **not signed off**. The slice `pib_slice` is routed and its
 whole sign-off run ends SIGNOFF PASS (run `slice_full2`, commit `bcccaa2`).
 The top `kokum_pib` is placed on its designed floorplan with timing met and the
-global route nearly clean, but it has not been routed, so the top has had no
-whole sign-off run and the block as a whole is open.
+global route nearly clean, and it goes through the clock tree with hold met, but
+after the tree its global route overflows, so it has not been routed, has had no
+whole sign-off run, and the block as a whole is open.
 
 Figures come from the run and commit named in each cell. Setup is at SS and
 hold at FF; "aim" is the layout tool's reading with sign-off's factors, and the
@@ -35,8 +36,9 @@ constraints' own reading follows in brackets.
 | Target | Specification | Slice | Top |
 |---|---|---|---|
 | Setup at placement, aim (constraints) | WNS no worse than -50 ps | +131.6 (+199.0) ps, `f3d0ff0` | +36.1 (+106.9) ps, `edec338` |
+| Setup and hold after the clock tree, aim (constraints) | met | +25.9 (+121.8) and +4.6 ps, `13ec7df` | -187.5 (+46.7) and +5.0 ps (`runs/top_clock_tree.rst`) |
 | Setup and hold, routed and extracted | met | +109.3 and +10.2 ps (`slice_full2`) | not routed |
-| Global route overflow | 0 | 0 | 25, `edec338` |
+| Global route overflow | 0 | 0 | 25 placed (`edec338`), 763 after the clock tree |
 | Router and DRC faults | 0 | 0 (`slice_full2`) | not routed |
 | Static IR drop | 1% slice, 2% top (3% in all) | 0.77% (`slice_full2`) | not run |
 | Whole sign-off | SIGNOFF PASS | PASS (`slice_full2`) | not run |
@@ -58,9 +60,12 @@ runs).
 
 ## Open
 
-- The top has not been through the clock tree, routing or GDS on the committed
-  flow, so its timing after the tree, hold, IR drop, DRC, LVS and the other
-  layout checks are unjudged.
+- The top does not route: after the clock tree its global route overflows by
+  763 (M2, M4 and M6), worst at the north centre where about 1,000 hold cells
+  stand. Its IR drop, DRC, LVS and the other layout checks are unjudged.
+- The top's setup with the aim misses by 187.5 ps after the tree on its own scan
+  ports, whose chain ends lie far from their edge pins against the 100 ps
+  functional budget.
 - A rough power-grid estimate read about 90 mV of drop in the seed gap between
   slices 3 and 4, which would break the top's 2% share. It is unchecked, and the
   gap's grid is the first thing the top's IR run must judge
