@@ -10,9 +10,10 @@ radix-sorts its keys and walks their chains, and the top merges the eight sorted
 streams into posting lists on one 128-bit output. A register ring on its own
 125 MHz clock carries the hash seed, the chunk limits and the counters.
 
-![Top level after placement: eight slices in one row, the hash, dispatch and ring
-node in the north channel, the merge chain in the south
-channel](runs/kokum_pib_placed.png)
+![Top level after placement: eight slices in one row, the hash and its seed copy
+in the gap between slices 3 and 4, the ring node in the gap between slices 2
+and 3, the record port and dispatch in the north channel, the merge chain in the
+south channel](runs/kokum_pib_placed.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 derived margins (`doc/plan.rst`), the ports, word formats and register map
