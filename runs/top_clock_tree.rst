@@ -79,6 +79,8 @@ builder's distance, skew and corner options (no gain).
      - 2,736
      - 763
 
+A clean build of commit ``219438e`` gives the same figures after the tree.
+
 ``clk`` reaches the top's registers at 563 to 577 ps at SS and the slices' pins
 at 325 to 374 ps, to which each slice adds its own 250 ps; skew at the port
 registers is 6.6 ps at SS and 8.0 ps at FF against sign-off's 50 ps.

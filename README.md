@@ -37,7 +37,7 @@ constraints' own reading follows in brackets.
 | Target | Specification | Slice | Top |
 |---|---|---|---|
 | Setup at placement, aim (constraints) | WNS no worse than -50 ps | +131.6 (+199.0) ps, `f3d0ff0` | +36.1 (+106.9) ps, `edec338` |
-| Setup and hold after the clock tree, aim (constraints) | met | +7.8 (+98.0) and +0.7 ps, `219438e` | -187.5 (+46.7) and +5.0 ps (`runs/top_clock_tree.rst`) |
+| Setup and hold after the clock tree, aim (constraints) | met | +7.8 (+98.0) and +0.7 ps, `219438e` | -187.5 (+46.7) and +5.0 ps, `219438e` |
 | Setup and hold, routed and extracted | met | +109.3 and +10.2 ps (`slice_full2`) | not routed |
 | Global route overflow | 0 | 0 | 25 placed (`edec338`), 763 after the clock tree |
 | Router and DRC faults | 0 | 0 (`slice_full2`) | not routed |
