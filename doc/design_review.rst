@@ -63,7 +63,7 @@ finding, and its state on the commit named in the README.
      - The north channel's centre needed 110% of the tracks that global routing leaves with two seed copies and a dense hash cluster.
      - medium
      - One seed copy in the core. The 30% spread of the hash over the channel centre did not hold at the measured size (12,564 overflow), so the seed copy and the hash stand in a 12 um gap between slices 3 and 4, where their wiring runs north to south (overflow 25).
-     - top placement and global route, run record ``runs/top_channel.rst``
+     - top placement and global route, run record "Top north channel"
    * - R10
      - About 2,900 XOR and XNOR cells at the top; with xp5 drives, replacing them would exceed the ECO's 8% before any repair.
      - medium
@@ -108,7 +108,7 @@ finding, and its state on the commit named in the README.
      - The seed gap's cells take about 66% of its 1,680 um2, so at the slices' 53% the gap would have to be 14.8 um wide, over the 12 um limit, and the hash may spill back into the north channel.
      - high
      - None in the floorplan yet: the gap places at a target density of 0.70 with 25 overflow at global route, and the plan now has its fill read after every stage. The review's fallback is to split the hash by output over two 12 um gaps.
-     - top placement and global route (``runs/top_channel.rst``); clock tree and routing of the top still to come
+     - top placement and global route (run record "Top north channel"); clock tree and routing of the top still to come
    * - T2
      - The ring node sits between slices 3 and 4 in the ring order, but its seed words stand in the gap west of slice 3, and the wires between them cross slice 3 in a channel with no budget for them.
      - medium

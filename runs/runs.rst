@@ -152,17 +152,17 @@ Utilization counts cells, taps and macros over the core, so at the top it
 holds the slices. The placed DEF of each level passes the early sign-off run
 (lock, taps, sdc, constrained, exceptions). The records:
 
-- ``slice_placement.rst``: the sign-off aim, setup repair at placement and
+- "Slice placement: aim at sign-off, repair setup, size the scan flops": the sign-off aim, setup repair at placement and
   the scan flop sizes.
-- ``top_placement.rst``: channel width, the hash density cap, and what keeps
+- "Top placement: channel width, the hash density cap, scan flop sizes": channel width, the hash density cap, and what keeps
   the top from closing.
-- ``ci_checks.rst``: the equivalence job, and the floorplan and scan check,
+- "CI checks of the slice: equivalence, floorplan and scan": the equivalence job, and the floorplan and scan check,
   each seen failing on a bad input.
-- ``top_channel.rst``: where the north channel's overflow comes from, and the
+- "Top north channel: where the overflow comes from": where the north channel's overflow comes from, and the
   placement trials that did not cure it.
-- ``slice_first_pass.rst``: the slice's clock tree, routing, GDS and its
+- "Slice first full pass: clock tree, routing, GDS and a whole sign-off run": the slice's clock tree, routing, GDS and its
   whole sign-off runs (``slice_full2`` ends SIGNOFF PASS).
-- ``top_clock_tree.rst``: the top's clock tree, hold at the slice boundary and
+- "Top clock tree: hold at the slice boundary and in the merge buffers": the top's clock tree, hold at the slice boundary and
   in the merge buffers, and the overflow that stops its routing.
 
 ``pib_slice_placed.png`` and ``kokum_pib_placed.png`` are written by

@@ -16,10 +16,11 @@ and 3, the record port and dispatch in the north channel, the merge chain in the
 south channel](runs/kokum_pib_placed.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
-derived margins (`doc/plan.rst`), the ports, word formats and register map
-(`doc/interface.rst`), the timing budgets (`doc/timing.rst`), verification
-(`doc/verification.rst`), the design review table (`doc/design_review.rst`) and
-the integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
+derived margins (Kokum-PIB plan), the ports, word formats and register map
+(Kokum-PIB interface), the timing budgets (Kokum-PIB timing), verification
+(Kokum-PIB verification), the design review table (Kokum-PIB design review) and
+the integration notes (Kokum-PIB integration notes). Runs are recorded in
+`runs/`.
 
 ## Status
 
@@ -56,8 +57,7 @@ constraints' own reading follows in brackets.
 | Gate-level bench | passes | synthesized and final (`slice_full2`) | synthesized only (`gs_top_gs`) |
 
 The SRAMs have a typical timing view only, so every figure that rests on them is
-an estimate. The run records are in `runs/` (`runs/runs.rst` holds the table of
-runs).
+an estimate. The run records are in `runs/`, with the table of runs in Runs.
 
 ## Open
 
@@ -70,16 +70,17 @@ runs).
 - A rough power-grid estimate read about 90 mV of drop in the seed gap between
   slices 3 and 4, which would break the top's 2% share. It is unchecked, and the
   gap's grid is the first thing the top's IR run must judge
-  (`runs/top_channel.rst`).
+  (run record "Top north channel", The cure).
 - The seed gap places only at a target density of 0.70 (review finding T1 in
-  `doc/design_review.rst`); the clock tree and hold buffers must still fit.
+  the design review); the clock tree and hold buffers must still fit.
 - Flat timing across the hierarchy has run only on the placed top with
   estimated wires. There, hold at the slice boundary read 20 to 53 ps worse flat
   than through the slice's timing views, so the views are optimistic on hold.
 - The top's own logic is about 2.5 times the plan's estimate of 16,000 cells,
   within the bar of 1.5 times the specification's 32,000; most of it is the
   merge chain.
-- Mutant survivors that no port shows are listed in `doc/verification.rst`.
+- Mutant survivors that no port shows are listed in Kokum-PIB verification,
+  Not covered.
 - RTL freeze is not declared, and the kit update and its ECO are not started.
 
 ## Building and testing
