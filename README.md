@@ -95,7 +95,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence proof of that netlist against the RTL, the floorplan
 and scan target check, the early sign-off of both levels, and the project's own
 checks (four-state reset runs, cell counts and SLVT share, scan shift through
-every chain). It took 11 minutes on a clean clone of commit `f3d0ff0`.
+every chain). It took 8 minutes on a clean clone of commit `b152a90`.
 
 Other targets:
 
