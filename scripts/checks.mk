@@ -51,8 +51,8 @@ SCAN_TRACE   = --kit $(PLATFORM_DIR)/verilog/stdcell $(SCAN_MODELS:%=--model %) 
 SCAN_SOURCES := scripts/scan/scan_chains.py scripts/scan/scan_shift_tb.sv
 
 SCAN_BLOCK_pib_slice :=
-SCAN_BLOCK_kokum_pib := --block pib_slice --block-netlist $(B)/pib_slice/placed.v \
-                        --block-report $(B)/pib_slice/reports/scan_chains.txt
+SCAN_BLOCK_kokum_pib := --block pib_slice --block-netlist $(B)/pib_slice/final.v \
+                        --block-report $(B)/pib_slice/reports/cts_scan_chains.txt
 
 # $(call scan_shift,LEVEL,NETLIST,FOLDER) leaves the exit codes in $$trace and $$simulation
 scan_shift = rm -rf $(3) && mkdir -p $(3); \
@@ -76,7 +76,8 @@ $(OWN_LEVELS:%=check-scan-%): check-scan-%: $(SCAN_SOURCES)
 	    echo "scan check of $* failed (trace exit $$trace, simulation exit $$simulation), see $(SCAN_OUT)/$*"; exit 1; fi
 
 check-scan-pib_slice: $(B)/pib_slice/placed.odb
-check-scan-kokum_pib: $(B)/kokum_pib/placed.odb $(B)/pib_slice/placed.odb
+# The top holds the finished slice, whose chains the clock tree stage reordered.
+check-scan-kokum_pib: $(B)/kokum_pib/placed.odb $(B)/pib_slice/final.gds
 
 # ALL OWN CHECKS
 # Every check runs even after one has failed, so that one call reports them all.
