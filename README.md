@@ -81,9 +81,7 @@ an estimate. The run records are in `runs/`, with the table of runs in Runs.
   merge chain.
 - Mutant survivors that no port shows are listed in Kokum-PIB verification,
   Not covered.
-- The top's scan check traces the slice's placed netlist and stitch report,
-  while the finished slice's chains are reordered along its clock tree, and the
-  slice views are written without the slice's 10% derate on SRAM paths.
+- The slice views are written without the slice's 10% derate on SRAM paths.
 - RTL freeze is not declared, and the kit update and its ECO are not started.
 
 ## Building and testing
