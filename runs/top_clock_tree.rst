@@ -96,3 +96,58 @@ the slices' north edge, and extraction refused it. The aim's setup miss
 ``scan_in[34]``): the chains are cut in tree order, which leaves chain ends far
 from their edge ports against the 100 ps functional budget. The delay cells
 have not been through routing or DRC at the top.
+
+After the tree: what fills the north centre
+-------------------------------------------
+
+442 of the 448 congested gcells after the tree are horizontal, in the north
+channel between x = 490 and 540 um, worst at the east edge of the seed gap. The
+tree stage added 802 hold cells there, 50 clock buffers and the port buffers;
+setup repair's buffers stayed at about 300. Of the hold cells, 454 serve
+``u_dispatch.port_key*`` from the ``rec_key*`` ports, 137 ``port_off*`` from
+``rec_off*``, and about 190 the trunk launch registers after the hash. A record
+port path at FF counts from a reference clocked at 330.5 ps with the early
+derate, while its port register sits 17 levels deep at 385.6 ps with the late
+one, so each bit lacks about 62 ps and gets two HB4 and one HB3 under the
+record pins.
+
+Trials on the same placement (``build/hp``), global route after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow
+     - Setup at SS, aim (constraints)
+     - Hold at FF, aim
+   * - none
+     - 763
+     - -187.5 (+46.7)
+     - +5.0
+   * - an HB4 delay cell as the port buffer of ``rec_key*`` and ``rec_off*``
+     - 482
+     - -138.0 (+33.0)
+     - +2.1
+   * - HB4 as the only hold cell
+     - 1,086
+     - -195.4 (+46.9)
+     - +5.1
+   * - both
+     - 420
+     - constraints -7.6
+     - not read
+   * - port registers clocked two tree levels earlier
+     - 1,658
+     - -184.5 (+56.5)
+     - -95.7
+   * - layer adjustment 0.20 instead of 0.25 (for scale only)
+     - 134
+     - not read
+     - not read
+
+Runs that change a few hundred cells moved the overflow by up to 300 either
+way, so the 482 of the port delay cells lies within that spread, and its hold
+and setup margins are smaller. It is not adopted. The overflow that stops the
+top's routing stays open: what remains at x = 500 to 530 um is the record
+ports' and the trunk launch registers' hold cells beside the trunks
+themselves.
