@@ -292,8 +292,9 @@ signoff:
 	      || failed="$$failed $$level"; \
 	  done; \
 	  $(MAKE) --no-print-directory check-own || failed="$$failed check-own"; \
+	  $(MAKE) --no-print-directory check-ir-share || failed="$$failed check-ir-share"; \
 	  if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	  echo "sign-off passed: $(LEVELS) check-own"
+	  echo "sign-off passed: $(LEVELS) check-own check-ir-share"
 
 signoff-%: $(B)/%/final.gds
 	@mkdir -p $(B)/signoff
@@ -327,7 +328,7 @@ ci:
 # The README's test command: the sign-off command's function checks of both
 # levels, each into a folder of its own, beside every part of ci. -k lets every
 # part finish, so that one call reports all, and any failure fails check.
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CHECK_PARTS     := function-pib_slice function-kokum_pib ci
 
 function-%:

@@ -149,9 +149,44 @@ check-case-cells:
 	  done; \
 	  if [ -n "$$failed" ]; then echo "check_cells.py gave the wrong verdict on:$$failed"; exit 1; fi
 
+# IR SHARE BETWEEN THE LEVELS
+# Both levels need a whole sign-off run, and the slice's run must have read
+# the same slice GDS as the top's.
+IR_SHARE_OUT  := $(OWN_OUT)/ir_share
+IR_SHARE_CASE := tests/cases/ir_share
+
+.PHONY: check-ir-share check-case-ir-share
+check-ir-share:
+	@$(PYTHON) scripts/check_ir_share.py --slice $(B)/signoff/pib_slice/report.json \
+	  --top $(B)/signoff/kokum_pib/report.json
+
+# $(call ir_share_case,NAME,SLICE,TOP,STATUS,MESSAGE) adds NAME to $$failed
+# unless the script exits with STATUS and prints MESSAGE
+ir_share_case = log=$(IR_SHARE_OUT)/case_$(1).log; \
+  $(PYTHON) scripts/check_ir_share.py --slice $(2) --top $(3) > $$log 2>&1; status=$$?; \
+  echo "ir_share $(1): exit $$status, expected $(4): $$(grep -m1 -E '^IRSHARE (ERROR|FAIL|PASS)' $$log)"; \
+  if [ $$status -ne $(4) ] || ! grep -q '$(5)' $$log; then cat $$log; failed="$$failed $(1)"; fi
+
+# The good pair sits exactly at both shares and at the 3% sum. No case breaks
+# the sum alone, because the two shares add up to exactly that limit.
+check-case-ir-share:
+	@mkdir -p $(IR_SHARE_OUT) && rm -f $(IR_SHARE_OUT)/absent.json
+	@failed=; \
+	  $(call ir_share_case,good,$(IR_SHARE_CASE)_slice.json,$(IR_SHARE_CASE)_top.json,0,^IRSHARE PASS); \
+	  $(call ir_share_case,top_over,$(IR_SHARE_CASE)_slice.json,$(IR_SHARE_CASE)_top_over.json,1,^VDD: .*top over its share); \
+	  $(call ir_share_case,one_rail,$(IR_SHARE_CASE)_slice.json,$(IR_SHARE_CASE)_top_one_rail.json,2,VSS has no drop at the top); \
+	  $(call ir_share_case,unparsed,$(IR_SHARE_CASE)_slice.json,$(IR_SHARE_CASE)_top_unparsed.json,2,drop/VSS: cannot read); \
+	  $(call ir_share_case,not_run,$(IR_SHARE_CASE)_slice.json,$(IR_SHARE_CASE)_top_not_run.json,2,the ir check did not run); \
+	  $(call ir_share_case,error,$(IR_SHARE_CASE)_slice.json,$(IR_SHARE_CASE)_top_error.json,2,the ir check ended as); \
+	  $(call ir_share_case,stale,$(IR_SHARE_CASE)_slice.json,$(IR_SHARE_CASE)_top_stale.json,2,different versions of build/pib_slice/final.gds); \
+	  $(call ir_share_case,same,$(IR_SHARE_CASE)_top.json,$(IR_SHARE_CASE)_top.json,2,both reports are of kokum_pib); \
+	  $(call ir_share_case,absent,$(IR_SHARE_OUT)/absent.json,$(IR_SHARE_CASE)_top.json,2,slice report .*absent.json); \
+	  if [ -n "$$failed" ]; then echo "check_ir_share.py gave the wrong verdict on:$$failed"; exit 1; fi
+
 check-own-cases:
 	@failed=; \
-	  for target in $(OWN_LEVELS:%=check-case-fourstate-%) check-case-cells $(OWN_LEVELS:%=check-case-scan-%) check-case-gds; do \
+	  for target in $(OWN_LEVELS:%=check-case-fourstate-%) check-case-cells $(OWN_LEVELS:%=check-case-scan-%) check-case-gds \
+	                check-case-ir-share; do \
 	    $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) $$target || failed="$$failed $$target"; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "bad-input cases failed:$$failed"; exit 1; fi; \
