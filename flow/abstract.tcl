@@ -25,6 +25,9 @@ write_timing_model -library_name ${level}_[string tolower $corner] -cell_name $l
   $view_dir/${level}_[string tolower $corner].lib
 
 # LAYOUT VIEW
+# Every layer is closed over the inside, but shapes within 1 um of the edge
+# stay as drawn. A view closed out to the edge covers the edge pins too, and
+# the top's router then shorts to the block at each pin it reaches.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  write_abstract_lef -edge_detail 1.0 $view_dir/$level.lef
 }

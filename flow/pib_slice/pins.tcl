@@ -20,4 +20,8 @@ set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$east_ch
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$west_floor-$top_edge
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$east_floor-$top_edge
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+# Pins stand three tracks apart and reach 0.4 um into the block. Shorter or
+# closer, the top's router met the block's own via at the pin's inner end,
+# which the view shows as an obstruction (M5 spacing).
+set_pin_length -hor_length 0.4 -ver_length 0.4
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 3 -min_distance_in_tracks
