@@ -47,6 +47,7 @@ module kokum_pib (
 
   logic                 chunk_open;
   logic [1:0]           accepted;
+  logic                 closing;
   logic [SEED_BITS-1:0] seed;
   logic                 cfg_pending;
   logic                 core_idle;
@@ -147,7 +148,7 @@ module kokum_pib (
     .rst_n            (core_rst_n),
     .core_hold_n      (core_hold_n),
     .rec_valid        (rec_valid),
-    .rec_close        (rec_close),
+    .closing          (closing),
     .accepted         (accepted),
     .chunk_open       (chunk_open),
     .cap_ready        (cap_ready),
@@ -182,6 +183,7 @@ module kokum_pib (
     .rec_close  (rec_close),
     .seed       (seed),
     .accepted   (accepted),
+    .closing    (closing),
     .west_open  (west_open),
     .west_close (west_close),
     .west_pair  (west_pair),

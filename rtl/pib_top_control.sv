@@ -8,7 +8,7 @@ module pib_top_control
 
   // CAPTURE ENGINE
   input  logic [1:0]        rec_valid,
-  input  logic              rec_close,
+  input  logic              closing,          // rec_close of the open chunk, registered at the port
   input  logic [1:0]        accepted,
   output logic              chunk_open,
   output logic              cap_ready,
@@ -65,7 +65,7 @@ module pib_top_control
     end else begin
       if (opening) begin
         chunk_open <= 1'b1;
-      end else if (rec_close) begin
+      end else if (closing) begin
         chunk_open <= 1'b0;
       end
       if (opening) begin
@@ -77,7 +77,7 @@ module pib_top_control
       if (opening) begin
         opened <= 1'b1;
       end
-      close_request <= chunk_open & ~rec_close & (|sl_full);
+      close_request <= chunk_open & ~closing & (|sl_full);
     end
   end
 
@@ -92,7 +92,7 @@ module pib_top_control
     if (!rst_n) begin
       idle_drop <= '0;
     end else begin
-      idle_drop <= rec_valid & {2{~chunk_open & opened}};
+      idle_drop <= rec_valid & {2{~(chunk_open & ~closing) & opened}};
     end
   end
 

@@ -15,6 +15,7 @@ module pib_top_dispatch
   input  logic                 rec_close,
   input  logic [SEED_BITS-1:0] seed,
   output logic [1:0]           accepted,
+  output logic                 closing,     // the chunk's rec_close, one cycle on
 
   // WEST TRUNK, SLICES 0 TO 3
   output logic                 west_open,
@@ -41,6 +42,7 @@ module pib_top_dispatch
   output logic [2*IDX_W-1:0]   east_idx1
 );
 
+  logic                 accepting;
   logic [1:0]           port_valid;
   logic                 port_close;
   logic                 port_open;
@@ -65,15 +67,19 @@ module pib_top_dispatch
   logic [2*SLICES-1:0]  route;
 
   // PORT REGISTERS
+  // The chunk takes no record after its rec_close cycle, although chunk_open
+  // falls a cycle later, since the control sees the close only from here.
+  assign accepting = chunk_open & ~port_close;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= '0;
       port_close <= 1'b0;
       port_open  <= 1'b0;
     end else begin
-      port_valid <= rec_valid & {2{chunk_open}};
-      port_close <= rec_close & chunk_open;
-      port_open  <= chunk_open;
+      port_valid <= rec_valid & {2{accepting}};
+      port_close <= rec_close & accepting;
+      port_open  <= accepting;
     end
   end
 
@@ -85,6 +91,7 @@ module pib_top_dispatch
   end
 
   assign accepted = port_valid;
+  assign closing  = port_close;
 
   // HASH STAGE A
   pib_top_hash u_hash0 (
