@@ -39,6 +39,7 @@ if {$overflow_total > $route_overflow_limit} {
   set out [open $report_dir/route_summary.txt w]
   puts $out [join [concat $summary [lmap line $groute_lines {string cat groute_ $line}]] "\n"]
   close $out
+  write_db $out_dir/route_overflow.odb
   error "route: global route overflow $overflow_total, over the limit of $route_overflow_limit"
 }
 

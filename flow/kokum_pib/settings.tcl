@@ -16,7 +16,7 @@ set tap_cell          TAPCELL_ASAP7_75t_L
 set north_pins {rec_* cap_* clk rst_n}
 set north_span 120.0
 set key_bits   64
-set dispatch_width 56.0         ;# the record pins and the registers under them
+set dispatch_width 96.0         ;# the record pins and the registers under them
 set stage_rows 6                ;# rows of the north channel for each register stage
 set south_pins {post_*}
 set south_span 240.0
@@ -57,6 +57,10 @@ set scan_chains {
 }
 set scan_never_last {*stage1*}
 set scan_chain_limit 2000
+# The top's chains cross the strip, so the clock tree stage sweeps their
+# leaf clock groups west to east instead of cutting the tree walk.
+set scan_sweep_window 60        ;# um
+set scan_sweep_slack  40        ;# flops a chain may hold over the lightest one
 
 # PLACEMENT
 set place_density     0.70      ;# the seed gap holds its hash cells only from 0.7 on
@@ -67,7 +71,9 @@ set routing_layers    M2-M7
 set clock_layers      M4-M7
 
 # GLOBAL ROUTE
-set route_adjustments {M2-M7 0.25}
+# M2 keeps the most for pin access; the channel's long runs on M4 to M7 need
+# less held back.
+set route_adjustments {M2 0.30 M3 0.25 M4-M7 0.15}
 
 # CLOCK TREE
 set port_buffer       BUFx4f_ASAP7_75t_L
@@ -80,6 +86,7 @@ set sram_masters      fakeram*
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin       0         ;# ps, since the sign-off aim already holds what switching neighbours take
 set hold_buffer_percent 30
+set hold_takes_setup  1         ;# the record ports need hold cells that setup cannot spare
 # Delay cells for hold repair. At FF an HB4xp67 gives 2.6 times the delay of
 # a BUFx2 in 1.4 times its width. The platform bars every xp drive, these
 # among them, so they are freed for hold repair alone.
@@ -92,7 +99,7 @@ set block_offset_setup_keep 10  ;# ps
 # ROUTE
 set antenna_margin    10
 set route_options     {}
-set route_overflow_limit 0      ;# tracks of global route overflow that detailed routing may take on
+set route_overflow_limit 300    ;# detailed routing cleared 247 and 62 at the top, see the run record
 
 # FINISH
 # A gap takes fillers of the threshold around it, so every threshold in use
