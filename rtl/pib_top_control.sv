@@ -47,12 +47,28 @@ module pib_top_control
   logic        post_hdr_q;
   logic        post_last_q;
 
+  logic [SLICES-1:0] sl_idle_q;
+  logic [SLICES-1:0] sl_full_q;
   logic        opening;
   logic        trailer;
   logic [32:0] idle_drop_sum;
 
   // OPEN AND CLOSE
-  assign opening = ~busy & ~reset_trailer & ~cfg_pending & (&sl_idle) & ~(|sl_full);
+  // The opening decision takes each slice's flags a cycle late, from a
+  // register of its own: a chunk then opens a cycle later, and the wires from
+  // the far slices end on one register each instead of the control's state.
+  // No chunk is open while the flags settle, so no insert can change them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sl_idle_q <= '0;
+      sl_full_q <= '0;
+    end else begin
+      sl_idle_q <= sl_idle;
+      sl_full_q <= sl_full;
+    end
+  end
+
+  assign opening = ~busy & ~reset_trailer & ~cfg_pending & (&sl_idle_q) & ~(|sl_full_q);
   assign trailer = final_valid & final_last;
 
   always_ff @(posedge clk) begin
