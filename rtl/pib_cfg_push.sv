@@ -180,14 +180,20 @@ module pib_cfg_push #(
   assign cfg_pending = need_all || pending_seen || request_seen;
 
   // Copies change only while pending
-  // The check waits for a first reset, so a random power-up state is not judged.
-  // The flag starts low, because a reset input that comes from a register, as in
-  // the top, holds a random value for the first edges.
-  logic reset_seen = 1'b0;
+  // The check waits for a first reset of at least four edges, so a random
+  // power-up state is not judged. A reset input that comes from a register, as
+  // in the top, holds a random value for the first edges and can look like a
+  // short reset.
+  logic [2:0] reset_low  = 3'd0;  // edges in a row with rst_n low, up to 4
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= rst_n ? 3'd0 : reset_low + 3'(reset_low != 3'd4);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= reset_seen | (reset_low >= 3'd3);
     end else if (reset_seen && (|core_write)) begin
       assert (cfg_pending);
     end

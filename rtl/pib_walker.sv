@@ -278,14 +278,20 @@ module pib_walker (
   end
 
   // A stored key holds 1 to 1,024 offsets.
-  // The check waits for a first reset, so a random power-up state is not judged.
-  // The flag starts low, because a reset input that comes from a register, as in
-  // the top, holds a random value for the first edges.
-  logic reset_seen = 1'b0;
+  // The check waits for a first reset of at least four edges, so a random
+  // power-up state is not judged. A reset input that comes from a register, as
+  // in the top, holds a random value for the first edges and can look like a
+  // short reset.
+  logic [2:0] reset_low  = 3'd0;  // edges in a row with rst_n low, up to 4
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= rst_n ? 3'd0 : reset_low + 3'(reset_low != 3'd4);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= reset_seen | (reset_low >= 3'd3);
     end else if (reset_seen && issue_header) begin
       a_offset_count: assert ((head_count != 11'd0) && (head_count <= 11'd1024));
     end
