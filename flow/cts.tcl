@@ -35,51 +35,6 @@ foreach bterm [$block getBTerms] {
     -buffer_name input_buf -net_name input_net
 }
 
-# Each output gets a buffer of its own where its driver is not already a
-# buffer that drives the port alone: a gate, or a hardened block's pin.
-set master [[ord::get_db] findMaster $port_buffer]
-set count 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  set drivers {}
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [[$iterm getInst] getMaster]
-    } else {
-      incr others
-    }
-  }
-  if {$others == 0 && [llength $drivers] == 1 && [string match BUF* [[lindex $drivers 0] getName]]
-      && ![[lindex $drivers 0] isBlock]} {
-    continue
-  }
-  # The port keeps its net, whose name is the port's, and the driver and
-  # every other load move to a new net in front of the buffer.
-  set buffer [odb::dbInst_create $block $master output_buf_$count]
-  set inner [odb::dbNet_create $block output_net_$count]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr count
-}
-if {$count} {
-  global_connect
-  detailed_placement
-}
-
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the registers, which costs hold buffers on every SRAM input. The
@@ -170,6 +125,53 @@ close $out
 
 # SCAN CHAINS IN TREE ORDER
 source $flow_dir/scan_reorder.tcl
+
+# OUTPUT BUFFERS
+# Each output gets a buffer of its own where its driver is not already a
+# buffer that drives the port alone: a gate, a hardened block's pin, or the
+# last flop of a chain that the reorder has just hung on a scan output.
+set master [[ord::get_db] findMaster $port_buffer]
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set drivers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getMaster]
+    } else {
+      incr others
+    }
+  }
+  if {$others == 0 && [llength $drivers] == 1 && [string match BUF* [[lindex $drivers 0] getName]]
+      && ![[lindex $drivers 0] isBlock]} {
+    continue
+  }
+  # The port keeps its net, whose name is the port's, and the driver and
+  # every other load move to a new net in front of the buffer.
+  set buffer [odb::dbInst_create $block $master output_buf_$count]
+  set inner [odb::dbNet_create $block output_net_$count]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+if {$count} {
+  global_connect
+  detailed_placement
+}
 
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the mean clock arrival at the registers, which
