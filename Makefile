@@ -242,8 +242,9 @@ check-floorplan-%: $(B)/%/placed.odb
 PICTURE_WIDTH_pib_slice := 450
 PICTURE_WIDTH_kokum_pib := 1600
 PICTURE_UNITS_kokum_pib := u_dispatch.u_hash u_dispatch.u_trunk u_dispatch u_merge u_control u_top_ring u_reset
+PICTURE_STAGE ?= placed
 PICTURE_RUN = DESIGN_TOP=$(1) MACRO_LEFS="$(MACRO_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
-  LEVEL_DEF=$(B)/$(1)/placed.def PICTURE_UNITS="$(PICTURE_UNITS_$(1))" \
+  LEVEL_DEF=$(B)/$(1)/$(PICTURE_STAGE).def PICTURE_UNITS="$(PICTURE_UNITS_$(1))" \
   openroad -no_splash -gui flow/picture.tcl > $(B)/$(1)/$(2).log 2>&1 && ! grep -q GUI-0078 $(B)/$(1)/$(2).log \
   || { tail -20 $(B)/$(1)/$(2).log; exit 1; }
 
@@ -255,6 +256,11 @@ picture-kokum_pib-centre: $(B)/kokum_pib/placed.odb
 	  $(call PICTURE_RUN,kokum_pib,picture_north)
 	PICTURE=runs/kokum_pib_south_centre.png PICTURE_WIDTH=1600 PICTURE_CHANNEL="south 250 750" \
 	  $(call PICTURE_RUN,kokum_pib,picture_south)
+
+# The finished top, drawn the same way from its final DEF.
+picture-final-kokum_pib: PICTURE_STAGE = final
+picture-final-kokum_pib: $(B)/kokum_pib/final.gds
+	PICTURE=runs/kokum_pib_final.png PICTURE_WIDTH=1600 $(call PICTURE_RUN,kokum_pib,picture_final)
 
 pictures: picture-pib_slice picture-kokum_pib picture-kokum_pib-centre
 

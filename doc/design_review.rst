@@ -32,7 +32,7 @@ finding, and its state on the commit named in the README.
    * - R3
      - ``cap_close_req`` followed ``sl_full`` through the drain and after it, and records in the first two cycles after ``rec_close`` had no stated outcome.
      - medium
-     - The request is high only while a chunk is open and ``rec_close`` clears it; ``cap_ready`` rises only after it is low; records outside an open chunk are dropped and counted.
+     - The request is high only while a chunk is open, and is low from the second cycle after ``rec_close``; ``cap_ready`` rises only after it is low; records outside an open chunk are dropped and counted.
      - top bench ``workload`` (records and ``rec_close`` after the close cycle)
    * - R4
      - H = 20 left two records uncovered with the trunk retimed.

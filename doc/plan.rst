@@ -308,14 +308,15 @@ and carry only the ring and power. Two gaps are 12 um wide and hold top logic:
      - the top ring node's 38 seed words in the ring domain and their read mux
 
 Channel tracks. A column of the north channel holds about 450 horizontal tracks
-on M2, M4 and M6 after the 0.25 layer adjustment. Each dispatch trunk takes one
+on M2, M4 and M6 after a 0.25 layer adjustment, and about 520 with the top's
+0.30 on M2 and 0.15 above. Each dispatch trunk takes one
 track a bit (about 235) at every x from slice 0's pins to slice 7's, since every
 bit leaves the centre both ways, which leaves about 215 tracks for the rest. The
 hash with its seed copy is a crossbar of 64 key bits by 19 outputs by two keys
 (1,216 seed flops, 2,432 AND gates and about 2,300 XOR gates) and needs far more
 than that wherever it lies along the channel: placed there, it left 12,564
 overflow at global route. In the seed gap its wiring runs north to south on M3,
-M5 and M7 instead. The record pins stand in a fixed order over a 56 um span
+M5 and M7 instead. The record pins stand in a fixed order over a 96 um span
 centred on the seed gap, and the port and pipeline registers are fixed right
 under them. The seed transfer word reaches the seed copy through the south
 channel. The north channel west of the dispatch span is capped at 25% density

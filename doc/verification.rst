@@ -196,6 +196,9 @@ Not covered
   its finish state reaches idle in the same cycle. The extra clear can only
   meet lanes that arrive before ``sl_idle`` rises, which the top never sends,
   so no port shows it.
+* A mutant drawn after the RTL changes of the freeze (the insert path's
+  ``w_first`` held high in the first-offset select of slice 0) survives the top
+  benches. It has not been analysed yet and needs a test.
 * Five mutants of the top's sign-off draw change no port of the block in any
   run, and we found no input that lets them:
 

@@ -147,6 +147,42 @@ only, so every figure that rests on them is an estimate.
      - 763
      - not run
      - 86.66%
+   * - record pins over 96 um (``wt_dw96``)
+     - top
+     - clock tree, global route
+     - -258.3
+     - -424
+     - +5.8
+     - 88
+     - not run
+     - 86.73%
+   * - slice view open at its edges, router capacity 0.15 above M3 (``wt_tr2``)
+     - top
+     - routed
+     - -166.5 (+48.6)
+     - -31,088
+     - -17.7 (+6.0)
+     - 62
+     - 48
+     - 86.93%
+   * - top chains swept west to east, output buffers, slice pins three tracks apart and 0.4 um long, close taken from the port register (``0ff3b3c``)
+     - top
+     - routed
+     - -180.6 (-4.9)
+     - not read
+     - -19.0 (+3.7)
+     - 42
+     - 0
+     - not read
+   * - slice flags registered for the opening (``da12fbe``)
+     - top
+     - routed
+     - -229.8 (+34.6)
+     - not read
+     - -18.3 (+7.4)
+     - 13
+     - 0
+     - 86.94%
 
 Utilization counts cells, taps and macros over the core, so at the top it
 holds the slices. The placed DEF of each level passes the early sign-off run
@@ -164,6 +200,8 @@ holds the slices. The placed DEF of each level passes the early sign-off run
   whole sign-off runs (``slice_full2`` ends SIGNOFF PASS).
 - "Top clock tree: hold at the slice boundary and in the merge buffers": the top's clock tree, hold at the slice boundary and
   in the merge buffers, and the overflow that stops its routing.
+- "Top routing: dispatch span, slice view edges, slice pins, router capacity": what took the top from 763 tracks of
+  overflow to a routed layout with no router markers, and the sign-off readings of the routed top.
 
 ``pib_slice_placed.png`` and ``kokum_pib_placed.png`` are written by
 ``make picture-pib_slice`` and ``make picture-kokum_pib`` (``flow/picture.tcl``)
