@@ -183,6 +183,15 @@ only, so every figure that rests on them is an estimate.
      - 13
      - 0
      - 86.94%
+   * - output buffers after the scan reorder (``c80ef87``, runs ``slice_final`` and ``top_final``)
+     - top
+     - routed
+     - +13.8 (+90.1)
+     - 0
+     - +6.2 (+7.1)
+     - 7
+     - 0
+     - 86.92%
 
 Utilization counts cells, taps and macros over the core, so at the top it
 holds the slices. The placed DEF of each level passes the early sign-off run

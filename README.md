@@ -10,10 +10,10 @@ radix-sorts its keys and walks their chains, and the top merges the eight sorted
 streams into posting lists on one 128-bit output. A register ring on its own
 125 MHz clock carries the hash seed, the chunk limits and the counters.
 
-![Top level after placement: eight slices in one row, the hash and its seed copy
-in the gap between slices 3 and 4, the ring node in the gap between slices 2
-and 3, the record port and dispatch in the north channel, the merge chain in the
-south channel](runs/kokum_pib_placed.png)
+![Top level as routed (commit c80ef87): eight slices in one row, the hash and its
+seed copy in the gap between slices 3 and 4, the ring node in the gap between
+slices 2 and 3, the record port and dispatch in the north channel, the merge
+chain in the south channel](runs/kokum_pib_final.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 derived margins (Kokum-PIB plan), the ports, word formats and register map
@@ -24,65 +24,82 @@ the integration notes (Kokum-PIB integration notes). Runs are recorded in
 
 ## Status
 
-The design is **not signed off**. The slice `pib_slice` is routed and its
-whole sign-off run ends SIGNOFF PASS (run `slice_full2`, commit `bcccaa2`).
-The top `kokum_pib` is placed on its designed floorplan with timing met and the
-global route nearly clean, and it goes through the clock tree with hold met, but
-after the tree its global route overflows, so it has not been routed, has had no
-whole sign-off run, and the block as a whole is open.
+The design is **not signed off**. Both levels are routed to GDS from the
+committed flow of commit `c80ef87`. The
+slice `pib_slice` passes its whole sign-off run (run `slice_final`, SIGNOFF
+PASS). The top `kokum_pib` routes with no router or DRC fault and meets setup
+and hold in sign-off's timing, but its whole run (`top_final`) fails on static
+IR drop in the gap between slices 3 and 4 and on three DRC rules in its power
+grid's via stacks. Those items stand in `signoff/pending`.
+
+RTL freeze is declared at commit `da12fbe`. Any later RTL change needs a reason
+from a report, a review or a failing test, written in its commit and its run
+record. The one change since, `380cf13`, touches only the bench assertions
+inside the RTL (no synthesized cell changed) after the gate-level top bench
+failed on the final netlist.
 
 Figures come from the run and commit named in each cell. Setup is at SS and
 hold at FF; "aim" is the layout tool's reading with sign-off's factors, and the
-constraints' own reading follows in brackets.
+constraints' own reading follows in brackets. At the top the constraints'
+reading is the one that agrees with sign-off (run record "Top routing").
 
 | Target | Specification | Slice | Top |
 |---|---|---|---|
-| Setup at placement, aim (constraints) | WNS no worse than -50 ps | +131.6 (+199.0) ps, `f3d0ff0` | +36.1 (+106.9) ps, `edec338` |
-| Setup and hold after the clock tree, aim (constraints) | met | +7.8 (+98.0) and +0.7 ps, `219438e` | -187.5 (+46.7) and +5.0 ps, `219438e` |
-| Setup and hold, routed and extracted | met | +109.3 and +10.2 ps (`slice_full2`) | not routed |
-| Global route overflow | 0 | 0 | 25 placed (`edec338`), 763 after the clock tree |
-| Router and DRC faults | 0 | 0 (`slice_full2`) | not routed |
-| Static IR drop | 1% slice, 2% top (3% in all) | 0.77% (`slice_full2`) | not run |
-| Whole sign-off | SIGNOFF PASS | PASS (`slice_full2`) | not run |
-| Cells (synthesis / placed) | about 22,000 and 16,000 | 19,247 / 26,545 routed | 33,732 / 39,639, `edec338` |
-| Slice utilization | 53% | 53.41% placed, 56.30% routed | - |
+| Setup at placement, aim (constraints) | WNS no worse than -50 ps | +131.6 (+199.0) ps, `f3d0ff0` | +47.8 (+125.1) ps, `c80ef87` |
+| Setup and hold after the clock tree, aim (constraints) | met | +25.5 (+99.0) and +4.4 ps, `c80ef87` | -5.3 (+87.0) and +4.8 (+5.9) ps, `c80ef87` |
+| Setup and hold, routed and extracted, sign-off | met | +101.7 and +11.4 ps (`slice_final`) | +86.1 and +6.9 ps (`top_final`) |
+| Global route overflow | 0 | 0 | 7, cleared by detailed routing, `c80ef87` |
+| Router and DRC faults | 0 | 0 (`slice_final`) | 0 router markers; 5,667 DRC markers in three grid rules (`top_final`), a miss |
+| Static IR drop | 1% slice, 2% top (3% in all) | 0.48% (`slice_final`) | 6.53% (`top_final`), a miss |
+| Whole sign-off | SIGNOFF PASS | PASS, 28 checks (`slice_final`) | FAIL, 27 checks passed, ir and drc failed (`top_final`) |
+| Cells (synthesis / placed) | about 22,000 and 16,000 | 19,247 / 27,319 routed | 33,766 / 52,988 routed, `c80ef87` |
+| Slice utilization | 53% | 53.41% placed, 56.87% routed | - |
 | Channel width | at most 12 um | - | 12.0 um (two 12 um gaps between slices hold top logic) |
-| SLVT share | at most 25% | 0.66% placed | 9.71% placed, `f3d0ff0` |
+| SLVT share | at most 25% | 0.66% placed | 8.56% routed, `c80ef87` |
 | Banned classes, ECO replacement cost | 0 after the ECO | 0, 0.00% | 0, 0.00% |
 | Inserts per cycle into one slice | at least 0.5 | 0.500 (slice bench `sustain`) | - |
 | Records per cycle | at least 2.0 | - | 2.000 (top bench `workload`) |
 | Drain, close to last word | at most 10,000 cycles | - | 7,224 (top bench `full_chunk`) |
-| Mutants, all modules / control | 26 of 30, 14 of 20 | 28 / 20 (`slice_full2`) | 27 / 18 (`gs_top_mut`, `bcccaa2`) |
-| Coverage, lines / branches | 90% | 100% / 99.4% (`slice_full2`) | 100% / 99.2% (`top_cov1`, `8723609`) |
-| Gate-level bench | passes | synthesized and final (`slice_full2`) | synthesized only (`gs_top_gs`) |
+| Mutants, all modules / control | 26 of 30, 14 of 20 | 28 / 20 (`slice_final`) | 27 / 17 (`top_func_freeze`, `da12fbe`) |
+| Coverage, lines / branches | 90% | 100% / 99.4% (`slice_final`) | 100% / 99.2% (`top_func_freeze`) |
+| Gate-level bench | passes | synthesized and final (`slice_final`) | synthesized and final, 24 runs (`top_final`) |
+| Flat timing, routed, constraints | met | - | setup +19.0 ps, hold -13.1 ps at FF (`make flat-timing`, `c80ef87`) |
+
+The top's whole run `top_final` (commit `c80ef87`, before the pending list was
+written, so its verdict is FAIL rather than OPEN) passed 27 checks, among them
+bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
+grid, routing, lvs, power (448 mW, 427 mW of it in the slices), slack, clocks,
+electrical, sdc, constrained, exceptions, levels and goals. Clock latency is
+625 ps, skew 38.5 ps and skew at the port registers 22.2 ps. The own IR share
+check fails with it.
 
 The SRAMs have a typical timing view only, so every figure that rests on them is
 an estimate. The run records are in `runs/`, with the table of runs in Runs.
 
 ## Open
 
-- The top does not route: after the clock tree its global route overflows by
-  763 (M2, M4 and M6), worst at the north centre where about 1,000 hold cells
-  stand. Its IR drop, DRC, LVS and the other layout checks are unjudged.
-- The top's setup with the aim misses by 187.5 ps after the tree on its own scan
-  ports, whose chain ends lie far from their edge pins against the 100 ps
-  functional budget.
-- A rough power-grid estimate read about 90 mV of drop in the seed gap between
-  slices 3 and 4, which would break the top's 2% share. It is unchecked, and the
-  gap's grid is the first thing the top's IR run must judge
-  (run record "Top north channel", The cure).
-- The seed gap places only at a target density of 0.70 (review finding T1 in
-  the design review); the clock tree and hold buffers must still fit.
-- Flat timing across the hierarchy has run only on the placed top with
-  estimated wires. There, hold at the slice boundary read 20 to 53 ps worse flat
-  than through the slice's timing views, so the views are optimistic on hold.
-- The top's own logic is about 2.5 times the plan's estimate of 16,000 cells,
-  within the bar of 1.5 times the specification's 32,000; most of it is the
-  merge chain.
-- Mutant survivors that no port shows are listed in Kokum-PIB verification,
-  Not covered.
+- The top's static IR drop is 6.53% against its 2% share, worst in the gap
+  between slices 3 and 4 (45.7 mV at y = 100 um), where the hash's cones switch
+  every cycle; the whole column there sags, 22 mV already in the south channel.
+  The own IR share check fails for the same reason.
+- The top's DRC fails in its power grid: V6 spacing in the via arrays, and M6
+  and M7 pads wider than 640 nm in the stacks under the 1.4 um M8 and M9
+  straps (5,667 markers). The router does not check these rules, so they showed
+  only at sign-off.
+- Flat timing of the routed top reads hold at -13.1 ps at FF by the constraints
+  (-111.6 ps with the aim, most of it inside the slices), where sign-off, which
+  times the slices through their views, reads it met. The views are optimistic
+  on hold at the boundary and the top's clock adds to the slices' own.
 - The slice views are written without the slice's 10% derate on SRAM paths.
-- RTL freeze is not declared, and the kit update and its ECO are not started.
+- The top's setup with the aim reads far worse than sign-off (run record "Top
+  routing"), so the flow repairs against a reading it cannot trust at the top.
+- One mutant of the top's draw at freeze (``w_first`` held high in the insert
+  path) survives and has not been analysed; five others change no port
+  (Kokum-PIB verification, Not covered).
+- The seed gap places only at a target density of 0.70 (review finding T1).
+- The top's own logic is about 2.5 times the plan's estimate of 16,000 cells,
+  within the bar of 1.5 times the specification's 32,000.
+- The kit update and its ECO are not started.
 
 ## Building and testing
 
@@ -90,13 +107,14 @@ The test command, which CI runs from a clean clone through `.ci/run`, is
 
     make check
 
-It runs the sign-off command's lock, design, bench and mutant checks at both
-levels, the slice's flow through placement (failing on an unconstrained
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+at both levels, the slice's flow through placement (failing on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence proof of that netlist against the RTL, the floorplan
 and scan target check, the early sign-off of both levels, and the project's own
 checks (four-state reset runs, cell counts and SLVT share, scan shift through
-every chain). It took 8 minutes on a clean clone of commit `b152a90`.
+every chain) with each check's bad inputs. It took 11 minutes on a clean clone
+of commit `9854e7b`.
 
 Other targets:
 
@@ -104,7 +122,9 @@ Other targets:
 |---|---|
 | `make all` | both levels through placement and global route, and the pictures |
 | `make route-pib_slice final-pib_slice` | the slice's clock tree, routing, fill and GDS |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of each, the own checks and the IR share between the levels |
+| `make flat-timing` | both levels timed together from their final netlists and parasitics, every corner and mode |
+| `make picture-final-kokum_pib` | the picture of the finished top |
 | `make check-own` | the project's own checks alone |
 
 `build/` holds every result and is never committed.
