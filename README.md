@@ -25,12 +25,11 @@ the integration notes (Kokum-PIB integration notes). Runs are recorded in
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS from the
-committed flow of commit `c80ef87`. The
-slice `pib_slice` passes its whole sign-off run (run `slice_final`, SIGNOFF
-PASS). The top `kokum_pib` routes with no router or DRC fault and meets setup
-and hold in sign-off's timing, but its whole run (`top_final`) fails on static
-IR drop in the gap between slices 3 and 4 and on three DRC rules in its power
-grid's via stacks. Those items stand in `signoff/pending`.
+committed flow of commit `c80ef87`. The slice `pib_slice` passes its whole
+sign-off run (run `slice_final`, SIGNOFF PASS). The top `kokum_pib` routes with
+no router fault and meets setup and hold in sign-off's timing, but its whole
+run (`top_final`) fails on static IR drop in the gap between slices 3 and 4 and
+on three DRC rules in its power grid's via stacks. Those items stand in `signoff/pending`.
 
 RTL freeze is declared at commit `da12fbe`. Any later RTL change needs a reason
 from a report, a review or a failing test, written in its commit and its run
@@ -89,11 +88,11 @@ an estimate. The run records are in `runs/`, with the table of runs in Runs.
 - Flat timing of the routed top reads hold at -13.1 ps at FF by the constraints
   (-111.6 ps with the aim, most of it inside the slices), where sign-off, which
   times the slices through their views, reads it met. The views are optimistic
-  on hold at the boundary and the top's clock adds to the slices' own.
+  on hold at the boundary; the paths inside the slices have not been traced.
 - The slice views are written without the slice's 10% derate on SRAM paths.
 - The top's setup with the aim reads far worse than sign-off (run record "Top
   routing"), so the flow repairs against a reading it cannot trust at the top.
-- One mutant of the top's draw at freeze (``w_first`` held high in the insert
+- One mutant of the top's draw at freeze (`w_first` held high in the insert
   path) survives and has not been analysed; five others change no port
   (Kokum-PIB verification, Not covered).
 - The seed gap places only at a target density of 0.70 (review finding T1).
