@@ -192,3 +192,28 @@ after at least four edges of reset, and all 24 gate-level runs pass.
 
 The own IR share check fails with the top's drop. Flat timing is in the section
 above.
+
+Power grid via arrays
+---------------------
+
+The M6 and M7 pads of ``top_final``'s DRC markers belong to the via stacks
+that cross the 1.4 um M8 and M9 straps: a full array of cuts across the strap
+leaves a pad as wide as the strap on M6 and M7, whose widths the deck bounds at
+640 nm. The stacks now keep two cuts across the strap (``-max_columns 2`` on
+the M6 to M9 stacks, ``-max_rows 2`` on the M5 to M8 stacks). The top was built
+again and judged by a partial run (``pdn_trial``: drc, ir, grid and slack), not
+a whole one.
+
+::
+
+    PASS  grid         7 of 7 items passed
+    PASS  slack        42 of 42 items passed     setup_slack_ns=0.045613 hold_slack_ns=0.008098
+    OPEN  ir           drop/VDD: 5.9074 % (at most 2), 41.4 mV at _53840_ (517.077, 103.95)
+                       drop/VSS: 5.7593 % (at most 2), 40.3 mV at clkbuf_3_2_0_clk (516.942, 104.22)
+    FAIL  drc          rule/V6.S.1-2-3: 1617 of 'Min. spacing between V6 : 45nm' at (511.24, 164.21) ...
+                       (the M6.W.2 and M7.W.2 rows of the pending list had nothing left under them)
+
+The V6 markers stay at the same place, in the north channel over the seed
+gap, so they do not come from the width of the arrays. They are not traced
+yet. The fewer cuts did not raise the drop, which fell from 6.53% to 5.91%
+with the new placement.

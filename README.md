@@ -28,8 +28,11 @@ The design is **not signed off**. Both levels are routed to GDS from the
 committed flow of commit `c80ef87`. The slice `pib_slice` passes its whole
 sign-off run (run `slice_final`, SIGNOFF PASS). The top `kokum_pib` routes with
 no router fault and meets setup and hold in sign-off's timing, but its whole
-run (`top_final`) fails on static IR drop in the gap between slices 3 and 4 and
-on three DRC rules in its power grid's via stacks. Those items stand in `signoff/pending`.
+run (`top_final`, on commit `c80ef87`) fails on static IR drop in the gap
+between slices 3 and 4 and on three DRC rules in its power grid's via stacks.
+The grid's via arrays were then narrowed (commit below the figures), and a
+partial run of the drc, ir, grid and slack checks on that layout (`pdn_trial`)
+clears two of the three rules. What still fails stands in `signoff/pending`.
 
 RTL freeze is declared at commit `da12fbe`. Any later RTL change needs a reason
 from a report, a review or a failing test, written in its commit and its run
@@ -46,10 +49,10 @@ reading is the one that agrees with sign-off (run record "Top routing").
 |---|---|---|---|
 | Setup at placement, aim (constraints) | WNS no worse than -50 ps | +131.6 (+199.0) ps, `f3d0ff0` | +47.8 (+125.1) ps, `c80ef87` |
 | Setup and hold after the clock tree, aim (constraints) | met | +25.5 (+99.0) and +4.4 ps, `c80ef87` | -5.3 (+87.0) and +4.8 (+5.9) ps, `c80ef87` |
-| Setup and hold, routed and extracted, sign-off | met | +101.7 and +11.4 ps (`slice_final`) | +86.1 and +6.9 ps (`top_final`) |
+| Setup and hold, routed and extracted, sign-off | met | +101.7 and +11.4 ps (`slice_final`) | +86.1 and +6.9 ps (`top_final`), +45.6 and +8.1 ps (`pdn_trial`) |
 | Global route overflow | 0 | 0 | 7, cleared by detailed routing, `c80ef87` |
-| Router and DRC faults | 0 | 0 (`slice_final`) | 0 router markers; 5,667 DRC markers in three grid rules (`top_final`), a miss |
-| Static IR drop | 1% slice, 2% top (3% in all) | 0.48% (`slice_final`) | 6.53% (`top_final`), a miss |
+| Router and DRC faults | 0 | 0 (`slice_final`) | 0 router markers; 5,667 DRC markers in three grid rules (`top_final`), 1,617 in one (`pdn_trial`), a miss |
+| Static IR drop | 1% slice, 2% top (3% in all) | 0.48% (`slice_final`) | 6.53% (`top_final`), 5.91% (`pdn_trial`), a miss |
 | Whole sign-off | SIGNOFF PASS | PASS, 28 checks (`slice_final`) | FAIL, 27 checks passed, ir and drc failed (`top_final`) |
 | Cells (synthesis / placed) | about 22,000 and 16,000 | 19,247 / 27,319 routed | 33,766 / 52,988 routed, `c80ef87` |
 | Slice utilization | 53% | 53.41% placed, 56.87% routed | - |
@@ -81,10 +84,13 @@ an estimate. The run records are in `runs/`, with the table of runs in Runs.
   between slices 3 and 4 (45.7 mV at y = 100 um), where the hash's cones switch
   every cycle; the whole column there sags, 22 mV already in the south channel.
   The own IR share check fails for the same reason.
-- The top's DRC fails in its power grid: V6 spacing in the via arrays, and M6
-  and M7 pads wider than 640 nm in the stacks under the 1.4 um M8 and M9
-  straps (5,667 markers). The router does not check these rules, so they showed
-  only at sign-off.
+- The top's DRC fails in its power grid. In `top_final` the M6 and M7 pads of
+  the via stacks under the 1.4 um M8 and M9 straps were wider than 640 nm, and
+  V6 cuts stood too close (5,667 markers). With the arrays kept two cuts across
+  the straps, `pdn_trial` leaves 1,617 V6 spacing markers in the north channel
+  over the seed gap, not yet traced. The router does not check these rules, so
+  they show only at sign-off. The layout of the current commit has had no
+  whole run.
 - Flat timing of the routed top reads hold at -13.1 ps at FF by the constraints
   (-111.6 ps with the aim, most of it inside the slices), where sign-off, which
   times the slices through their views, reads it met. The views are optimistic
