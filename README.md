@@ -30,7 +30,7 @@ sign-off run (run `slice_final`, SIGNOFF PASS). The top `kokum_pib` routes with
 no router fault and meets setup and hold in sign-off's timing, but its whole
 run (`top_final`, on commit `c80ef87`) fails on static IR drop in the gap
 between slices 3 and 4 and on three DRC rules in its power grid's via stacks.
-The grid's via arrays were then narrowed (commit below the figures), and a
+The grid's via arrays were narrowed afterwards (commit `ef62584`), and a
 partial run of the drc, ir, grid and slack checks on that layout (`pdn_trial`)
 clears two of the three rules. What still fails stands in `signoff/pending`.
 
