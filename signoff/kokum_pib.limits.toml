@@ -65,3 +65,7 @@ max = 10000
 [[goal]]
 figure = "bench_min_records_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 175050

@@ -32,3 +32,7 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_min_inserts_per_cycle"
 min = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 17940
