@@ -219,6 +219,27 @@ $(VIEWS)/pib_slice.lef: $(VIEWS)/done
 
 abstract: $(VIEWS)/done
 
+# FLOW AGAINST SIGN-OFF
+# The finished level is timed as the repair stages time it, and its worst
+# endpoints are set beside those of the last sign-off run in CORRELATE_SIGNOFF.
+CORRELATE_SIGNOFF ?= $(B)/signoff/$*/timing
+
+$(B)/%/reports/correlate_flow.txt: $(B)/%/final.gds flow/correlate.tcl
+	$(call run,$(CORNER_ENV) $(PNR_RUN) flow/correlate.tcl,correlate)
+
+correlate-%: $(B)/%/reports/correlate_flow.txt scripts/timing/correlate.py
+	$(PYTHON) scripts/timing/correlate.py --flow $< --signoff $(CORRELATE_SIGNOFF) | tee $(B)/$*/reports/correlate.md
+
+# The comparison must refuse a flow report with a line it cannot read.
+check-case-correlate:
+	@mkdir -p $(B)/cases
+	@if $(PYTHON) scripts/timing/correlate.py --flow tests/cases/correlate_unparsed.txt \
+	    --signoff $(B)/cases/no_timing > $(B)/cases/correlate.log 2>&1; then \
+	  echo "correlate.py accepted tests/cases/correlate_unparsed.txt"; exit 1; \
+	elif grep -q 'unparsed line' $(B)/cases/correlate.log; then \
+	  echo "correlate.py refuses tests/cases/correlate_unparsed.txt, as it must"; \
+	else cat $(B)/cases/correlate.log; echo "correlate.py failed for another reason"; exit 1; fi
+
 # STAGE TARGETS
 $(foreach level,$(LEVELS),$(eval $(B)/$(level)/synth/$(level).v: $(B)/$(level)/synth/netlist.done ;))
 synth-%:     $(B)/%/synth/netlist.done ;
@@ -288,7 +309,7 @@ signoff-early: early-pib_slice early-kokum_pib
 # first, because the top's check of the levels reads the slice's verdict. A
 # level passes with SIGNOFF PASS, or OPEN where every failure is on the
 # pending list. The own checks run even after a level has failed.
-.PHONY: signoff check-case-gds
+.PHONY: signoff check-case-gds check-case-correlate
 signoff:
 	@if [ "$(B)" != build ] || [ "$(VIEW_STAGE)" != final ]; then \
 	  echo "make signoff runs in build/ with the final slice views (B=$(B), VIEW_STAGE=$(VIEW_STAGE))"; exit 1; fi
@@ -355,6 +376,7 @@ clean-stamps:
 
 # OWN CHECKS OF THE OTHER TARGETS
 -include scripts/checks.mk
+include scripts/plan/plan.mk
 
 # FLAT TIMING
 # Both levels are timed together, one corner and mode a session: the top's

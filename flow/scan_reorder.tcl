@@ -117,7 +117,7 @@ proc unshared_levels {first second} {
 }
 
 # Flops in chain order, from the scan input through SI and QN, across any
-# buffers that repair put on the way, and the buffers passed.
+# buffers or inverters that repair put on the way, and the cells passed.
 proc trace_chain {scan_in scan_out} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $scan_in] getNet]
@@ -143,7 +143,7 @@ proc trace_chain {scan_in scan_out} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
           set next $inst
-        } elseif {[regexp {^(BUF|HB)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
           lappend buffers $inst
           lappend queue [[$inst findITerm Y] getNet]
         }

@@ -86,7 +86,7 @@ set cts_buffers       {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L 
 set cts_options       {}
 set sram_masters      fakeram*
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set hold_margin       0         ;# ps, since the sign-off aim already holds what switching neighbours take
+set hold_margin       5         ;# ps, as in the slice, for the kit update's ECO to start from
 set hold_buffer_percent 30
 set hold_takes_setup  1         ;# the record ports need hold cells that setup cannot spare
 # Delay cells for hold repair. At FF an HB4xp67 gives 2.6 times the delay of
