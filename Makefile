@@ -377,6 +377,7 @@ clean-stamps:
 # OWN CHECKS OF THE OTHER TARGETS
 -include scripts/checks.mk
 include scripts/plan/plan.mk
+-include scripts/kit.mk
 
 # FLAT TIMING
 # Both levels are timed together, one corner and mode a session: the top's

@@ -18,6 +18,9 @@ BANNED = (
     ("XNOR2xp5", 1, lambda base: base == "XNOR2xp5"),
 )
 
+# The kit update's own list, matched by exact name in each of the three Vts.
+ECO_BANNED = ("FAx1", "HAxp5", "MAJIxp5", "MAJx2", "MAJx3", "XOR2xp5", "XNOR2xp5")
+
 KIT_CELL = re.compile(r"^(?P<base>[A-Za-z0-9]+(?:_[A-Za-z0-9]+)*?)_ASAP7_75t_(?P<vt>L|R|SL)$")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 VT_NAMES = ("L", "R", "SL")
@@ -236,7 +239,7 @@ def percent(part, whole):
     return f"{100.0 * part / whole:.2f}%"
 
 
-def check(path, top, macros):
+def check(path, top, macros, eco_banned=False):
     try:
         with open(path, encoding="utf-8", errors="strict") as netlist:
             text = netlist.read()
@@ -261,6 +264,8 @@ def check(path, top, macros):
     by_vt = Counter()
     banned = Counter()
     banned_examples = {}
+    eco = Counter()
+    eco_examples = {}
     macro_counts = Counter()
     physical = 0
     unknown = []
@@ -278,6 +283,9 @@ def check(path, top, macros):
                 if rule(match.group("base")):
                     banned[label] += count
                     banned_examples.setdefault(label, []).extend(examples[cell])
+            if match.group("base") in ECO_BANNED:
+                eco[cell] += count
+                eco_examples[cell] = examples[cell]
     if unknown:
         raise NetlistError(f"{path}: cell types that are neither kit cells, modules of the file nor listed macros: {', '.join(unknown)}")
 
@@ -299,6 +307,10 @@ def check(path, top, macros):
             line += "   " + " ".join(banned_examples[label][:3])
         print(line)
     print(f"  replacement cost  {cost:7d}   {percent(cost, cells)} of cells, limit {COST_LIMIT_PCT}%")
+    if eco_banned:
+        print(f"  kit update bans   {sum(eco.values()):7d}   " + ", ".join(ECO_BANNED) + " in L, R and SL")
+        for cell in sorted(eco):
+            print(f"    {cell:<24} {eco[cell]:5d}   " + " ".join(eco_examples[cell][:3]))
 
     # Integer comparison, so that a share exactly at the limit passes.
     faults = []
@@ -306,6 +318,9 @@ def check(path, top, macros):
         faults.append(f"SLVT share {percent(slvt, cells)} above {SLVT_LIMIT_PCT}%")
     if cost * 100 > COST_LIMIT_PCT * cells:
         faults.append(f"replacement cost {percent(cost, cells)} above {COST_LIMIT_PCT}%")
+    if eco_banned and eco:
+        total = sum(eco.values())
+        faults.append(f"{total} instance{'s' if total > 1 else ''} of cells that the kit update bans")
     return top, faults
 
 
@@ -317,12 +332,14 @@ def main():
     parser.add_argument("--top", help="module to count, by default the one that nothing instantiates")
     parser.add_argument("--macro", action="append", default=[], metavar="CELL",
                         help="a macro or hardened block, counted apart from the cells")
+    parser.add_argument("--eco-banned", action="store_true",
+                        help="fail on any instance of the cells that the kit update bans, for the ECO release")
     arguments = parser.parse_args()
 
     status = 0
     for path in arguments.netlists:
         try:
-            top, faults = check(path, arguments.top, set(arguments.macro))
+            top, faults = check(path, arguments.top, set(arguments.macro), arguments.eco_banned)
         except NetlistError as error:
             print(f"CELLS FAIL {error}")
             status = 2

@@ -1,0 +1,26 @@
+module check_eco_all (a, b, c);
+  input a;
+  input b;
+  input c;
+  FAx1_ASAP7_75t_R u_fax1_r (.A(a), .B(b), .CI(c), .SN(), .CON());
+  FAx1_ASAP7_75t_L u_fax1_l (.A(a), .B(b), .CI(c), .SN(), .CON());
+  FAx1_ASAP7_75t_SL u_fax1_sl (.A(a), .B(b), .CI(c), .SN(), .CON());
+  HAxp5_ASAP7_75t_R u_haxp5_r (.A(a), .B(b), .SN(), .CON());
+  HAxp5_ASAP7_75t_L u_haxp5_l (.A(a), .B(b), .SN(), .CON());
+  HAxp5_ASAP7_75t_SL u_haxp5_sl (.A(a), .B(b), .SN(), .CON());
+  MAJIxp5_ASAP7_75t_R u_majixp5_r (.A(a), .B(b), .C(c), .Y());
+  MAJIxp5_ASAP7_75t_L u_majixp5_l (.A(a), .B(b), .C(c), .Y());
+  MAJIxp5_ASAP7_75t_SL u_majixp5_sl (.A(a), .B(b), .C(c), .Y());
+  MAJx2_ASAP7_75t_R u_majx2_r (.A(a), .B(b), .C(c), .Y());
+  MAJx2_ASAP7_75t_L u_majx2_l (.A(a), .B(b), .C(c), .Y());
+  MAJx2_ASAP7_75t_SL u_majx2_sl (.A(a), .B(b), .C(c), .Y());
+  MAJx3_ASAP7_75t_R u_majx3_r (.A(a), .B(b), .C(c), .Y());
+  MAJx3_ASAP7_75t_L u_majx3_l (.A(a), .B(b), .C(c), .Y());
+  MAJx3_ASAP7_75t_SL u_majx3_sl (.A(a), .B(b), .C(c), .Y());
+  XOR2xp5_ASAP7_75t_R u_xor2xp5_r (.A(a), .B(b), .Y());
+  XOR2xp5_ASAP7_75t_L u_xor2xp5_l (.A(a), .B(b), .Y());
+  XOR2xp5_ASAP7_75t_SL u_xor2xp5_sl (.A(a), .B(b), .Y());
+  XNOR2xp5_ASAP7_75t_R u_xnor2xp5_r (.A(a), .B(b), .Y());
+  XNOR2xp5_ASAP7_75t_L u_xnor2xp5_l (.A(a), .B(b), .Y());
+  XNOR2xp5_ASAP7_75t_SL u_xnor2xp5_sl (.A(a), .B(b), .Y());
+endmodule

@@ -1,0 +1,1 @@
+/^Metal 5 /,/^END DIST$/d
