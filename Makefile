@@ -456,7 +456,10 @@ flat-timing-%: $(FLAT_OUT)/flat_%.done ;
 
 # The script must refuse a slice SPEF that is missing, one of another design
 # that annotates nothing, and constraints under which the slice pins carry
-# no path. It runs on the slice alone, which takes a few seconds.
+# no path. These run on the slice alone, which takes a few seconds. It must
+# also refuse a path report that comes out empty. Only a flat session of the
+# whole top writes reports, and its constraints leave paths in them, so that
+# case cuts every path in the hook before the reports by the constraints.
 FLAT_CASE_NETLIST ?= $(B)/pib_slice/final.v
 FLAT_CASE_SPEF    ?= $(B)/pib_slice/final_ss.spef
 FLAT_CASE_OUT     := $(B)/cases/flat
@@ -471,10 +474,23 @@ flat_case = log=$(FLAT_CASE_OUT)/$(1).log; \
   if [ $$status -ne 0 ] && grep -q 'flat timing: .*$(4)' $$log; then echo "flat_timing.tcl refuses case $(1), as it must"; \
   else tail -5 $$log; echo "flat_timing.tcl did not refuse case $(1) (exit $$status)"; failed="$$failed $(1)"; fi
 
-check-case-flat: $(FLAT_CASE_NETLIST) $(FLAT_CASE_SPEF)
+# $(call flat_case_top,NAME,HOOKS,MESSAGE) runs the slice and views sessions
+# that a flat session compares with, then the flat session with the flow
+# hooks of folder HOOKS, and adds NAME to $$failed unless that fails with
+# MESSAGE
+flat_case_top = log=$(FLAT_CASE_OUT)/$(1).log; \
+  { $(call flat_env,slice_ss_func) LEVEL_OUT=$(FLAT_CASE_OUT) $(PNR_RUN) flow/flat_timing.tcl && \
+    $(call flat_env,views_ss_func) LEVEL_OUT=$(FLAT_CASE_OUT) $(PNR_RUN) flow/flat_timing.tcl && \
+    $(call flat_env,flat_ss_func) LEVEL_OUT=$(FLAT_CASE_OUT) FLOW_HOOKS=$(CURDIR)/$(2) \
+      $(PNR_RUN) flow/flat_timing.tcl; } > $$log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q 'flat timing: .*$(3)' $$log; then echo "flat_timing.tcl refuses case $(1), as it must"; \
+  else tail -5 $$log; echo "flat_timing.tcl did not refuse case $(1) (exit $$status)"; failed="$$failed $(1)"; fi
+
+check-case-flat: $(FLAT_CASE_NETLIST) $(FLAT_CASE_SPEF) $(B)/kokum_pib/final.v $(B)/kokum_pib/final_ss.spef
 	@mkdir -p $(FLAT_CASE_OUT) && rm -f $(FLAT_CASE_OUT)/absent.spef
 	@failed=; \
 	  $(call flat_case,missing,$(FLAT_CASE_OUT)/absent.spef,constraints/pib_slice.func.sdc,is missing or empty); \
 	  $(call flat_case,other,tests/cases/flat_other_design.spef,constraints/pib_slice.func.sdc,annotates no driver); \
 	  $(call flat_case,unclocked,$(FLAT_CASE_SPEF),tests/cases/flat_unclocked.sdc,no setup or hold path); \
+	  $(call flat_case_top,no_paths,tests/cases/flat_no_paths,report .*_sdc_setup_paths.txt is empty); \
 	  if [ -n "$$failed" ]; then echo "check-case-flat failed:$$failed"; exit 1; fi

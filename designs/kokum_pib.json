@@ -78,7 +78,7 @@
       "+test=threshold +seed=5",
       "+test=ring_regs +seed=6",
       "+test=config_timing +seed=7",
-      "+test=core_reset +seed=8",
+      "+test=core_reset+reset_pulse +seed=8",
       "+test=ring_reset +seed=9",
       "+test=random +seed=25",
       "+test=random +seed=28",

@@ -448,6 +448,18 @@ a delay of under 200 ns.
 Resets
 ------
 
+Each reset must be held low for at least 3 cycles of its own clock, which is
+3 ns for ``rst_n`` and 24 ns for ``ring_rst_n``. The synchronizer clears at once
+and releases two edges after the input, so a pulse of that length reaches every
+unit and slice as a reset of at least 4 edges, the least that a slice takes,
+whatever its phase to the clock. A shorter pulse is not a full reset. A pulse
+of 2 cycles that falls just before a rising edge can reach the slices as a
+reset of 3 edges, one that spans no rising edge as a reset of 2, and a glitch
+narrower than the flops' minimum reset pulse can be missed entirely. A core
+reset that the synchronizer takes still drops ``cap_ready``, ``cap_close_req``
+and ``post_valid`` at once, but the state it leaves the block in is not
+defined.
+
 .. list-table::
    :header-rows: 1
 

@@ -141,6 +141,9 @@ named by ``+test``.
    * - top ``core_reset``
      - Core reset in mid-traffic and in mid-drain, each followed by a record in the first cycle.
      - R7, R8, S3
+   * - top ``reset_pulse`` (run as ``core_reset+reset_pulse``)
+     - ``rst_n`` and then ``ring_rst_n`` held low for exactly 3 cycles of their clocks in mid-traffic with a frame passing: ``cap_ready`` low during the reset, one reset trailer, counters restarted, ring values kept, the next chunks as the model gives them.
+     - Minimum reset pulse (Kokum-PIB interface, Resets)
    * - top ``ring_reset``
      - Ring reset in mid-frame and mid-traffic with a frame in the first cycle, then both resets.
      - S4, R7
@@ -206,7 +209,17 @@ Not covered
   meet lanes that arrive before ``sl_idle`` rises, which the top never sends,
   so no port shows it.
 * Sign-off allows twelve bench runs, so ``close_repeat`` runs behind
-  ``chains`` in one simulation (a run may name several tests joined by ``+``).
+  ``chains`` and ``reset_pulse`` behind ``core_reset`` in one simulation (a run
+  may name several tests joined by ``+``).
+* ``reset_pulse`` fails on a copy of the RTL whose reset copies are taken ahead
+  of the synchronizer, and in the event simulator on one whose synchronizer is
+  a stage short, which the Verilator build that sign-off runs does not catch.
+  No port shows how long a reset was, because every register clears at its
+  first reset edge, so the surviving mutant of the core reset synchronizer's
+  first stage stays uncovered.
+* Pulses shorter than the minimum leave the block in an undefined state and
+  are not tested. On a debug copy, 1 and 2 cycle core pulses and a 0.3 ns
+  glitch failed only the dispatch's assertions, which arm after four edges.
 * The insert path's write stage computes its bucket match, count and tail from
   the SRAM outputs in every cycle, also in idle cycles, and only the terms with
   the insert's valid bit keep it from writing. The runs before ``close_repeat``

@@ -435,6 +435,7 @@ module kokum_pib_tb;
   // config_timing  two writes to one limit in a chunk, writes timed onto the last cycle of a drain and just after
   // core_reset     core reset in mid-traffic and in mid-drain, each followed by a record in the first cycle
   // ring_reset     ring reset in mid-frame and mid-traffic with a frame in the first cycle, then both resets
+  // reset_pulse    core and ring resets of their minimum length in mid-traffic, with frames passing
   // random         random chunks, traffic, limits and close timing
   // buckets        every bucket of both ways in every slice, stash margin 1, counters held while idle
   // chains         keys whose offsets chain through blocks, and keys that share upper bits across slices
@@ -918,6 +919,106 @@ module kokum_pib_tb;
     if (engine.current.requested) bench_error("a key limit written before both resets was still in use");
   endtask
 
+  // Each reset is held for exactly its minimum of 3 cycles of its clock, from
+  // one falling edge to another, so that it spans exactly three rising edges.
+  task automatic test_reset_pulse();
+    logic [SEED_BITS-1:0] seed;
+    key_maker             maker;
+    stim_queue_t          traffic;
+    stim_queue_t          first;
+    chunk_info            cut;
+    int                   opened;
+    int                   closed;
+    int                   reset_trailers;
+
+    // Seed words and a key limit on slice 2, taken at the next idle. The
+    // seed starts from the ring's values, which a test before may have set.
+    engine.close_when_done = 0;
+    do begin
+      for (int w = 0; w < SEED_WORDS; w++) seed[32*w +: 32] = ring.shadow[TOP_NODE][8'(REG_SEED0 + w)];
+      for (int w = 0; w < 4; w++) seed[32*w +: 32] = random.next32();
+      maker = new(seed);
+    end while (!maker.full_rank);
+    for (int w = 0; w < 4; w++) ring.write(TOP_NODE, 8'(REG_SEED0 + w), seed[32*w +: 32]);
+    write_slice(2, REG_KEY_LIMIT, 30);
+    write_slice(2, REG_FULL_MARGIN, 0);
+    ring.flush();
+    close_now();
+
+    clear_slices();
+    add_new_keys(maker, 2, 40, 1);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != 2) add_new_keys(maker, s, 6, 3);
+    end
+    traffic = interleave();
+
+    // Core reset while records flow and a ring read passes, then records in
+    // the first cycle after it
+    opened = engine.chunks_opened;
+    engine.plan = traffic;
+    wait_open(opened + 1);
+    while (engine.current.records < 50) @(posedge clk);
+    for (int w = 0; w < 4; w++) ring.read(TOP_NODE, 8'(REG_SEED0 + w));
+    ring.read(node_of_slice(2), REG_KEY_LIMIT);
+    while (ring.sending.size() == 0) @(posedge clk);
+    reset_trailers = engine.reset_trailers;
+    first.push_back(random_records(2'b11));
+    first.push_back(random_records(2'b11, 1));
+    engine.reset_delay = 0.0;
+    engine.core_reset(3, first);
+    engine.reset_delay = 0.3;
+    wait_open(opened + 2);
+    if (engine.reset_trailers != reset_trailers + 1) begin
+      bench_error($sformatf("%0d reset trailers after a core reset of 3 cycles", engine.reset_trailers - reset_trailers));
+    end
+    ring.flush();
+
+    // Counters restart, and the ring kept its values, which the core took
+    // again: slice 2 asks to close at 30 keys under the new seed.
+    engine.close_when_done = 0;
+    read_counters();
+    ring.read(node_of_slice(2), REG_KEY_LIMIT);
+    ring.read(node_of_slice(2), REG_FULL_MARGIN);
+    for (int w = 0; w < 4; w++) ring.read(TOP_NODE, 8'(REG_SEED0 + w));
+    ring.flush();
+    engine.close_when_done = 1;
+    run_chunk(traffic);
+    if (!engine.current.requested) bench_error("slice 2 did not ask to close at its key limit after the core reset");
+
+    // Ring reset in mid-traffic while a frame enters. The chunk in progress
+    // keeps the core's values, and slice 2 still asks to close at 30 keys.
+    wait_open(opened + 3);
+    cut    = engine.current;
+    closed = engine.chunks_closed;
+    engine.plan = traffic;
+    while (engine.current.records < 40) @(posedge clk);
+    for (int w = 0; w < 4; w++) ring.read(TOP_NODE, 8'(REG_SEED0 + w));
+    while (ring.sending.size() != 4) @(posedge ring_clk);
+    ring.reset_delay = 0.0;
+    ring.reset(3, 0, ring.make_request(0, 0, 8'h00, 32'h0, "unused"));
+    ring.reset_delay = 2.0;
+    ring.read(node_of_slice(2), REG_KEY_LIMIT);
+    ring.read(node_of_slice(2), REG_FULL_MARGIN);
+    ring.read(TOP_NODE, REG_SEED0);
+    ring.read(TOP_NODE, REG_ID);
+    ring.flush();
+    wait_closed(closed + 1);
+    if (!cut.requested) bench_error("the chunk in progress at the ring reset did not keep the core's key limit");
+
+    // The next chunk takes the reset values: the default seed and a key
+    // limit of 128, so 40 keys in slice 2 raise no request.
+    seed  = default_seed();
+    maker = new(seed);
+    clear_slices();
+    add_new_keys(maker, 2, 40, 1);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != 2) add_new_keys(maker, s, 6, 3);
+    end
+    wait_open(opened + 4);
+    run_chunk(interleave());
+    if (engine.current.requested) bench_error("a key limit written before the ring reset was still in use");
+  endtask
+
   // Register writes while a chunk is open, so the core takes them at the next
   // idle. A small margin and a low limit let records be dropped at the limit.
   task automatic random_writes(input int slice);
@@ -1177,6 +1278,7 @@ module kokum_pib_tb;
       "config_timing": test_config_timing();
       "core_reset":    test_core_reset();
       "ring_reset":    test_ring_reset();
+      "reset_pulse":   test_reset_pulse();
       "random":        test_random();
       "buckets":       test_buckets();
       "chains":        test_chains();

@@ -42,6 +42,7 @@ module kokum_pib_tb_engine
   // RESET CONTROL
   bit    reset_pending = 0;
   int    reset_hold    = 0;
+  real   reset_delay   = 0.3;    // from the falling edge to the fall of rst_n, in cycles
   stim_t after_reset[$];
   int    resets_done   = 0;
   int    release_cycle = 0;
@@ -117,7 +118,7 @@ module kokum_pib_tb_engine
     prev_ready   = ready;
     prev_request = request;
     if (reset_pending && rst_n) begin
-      #(0.3 * period);
+      #(reset_delay * period);
       assert_reset();
     end
   end

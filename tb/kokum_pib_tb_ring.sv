@@ -37,6 +37,7 @@ module kokum_pib_tb_ring
   // RESET CONTROL
   bit            reset_pending = 0;
   int            reset_hold    = 0;
+  real           reset_delay   = 2.0;   // ns from the falling edge to the fall of ring_rst_n
   bit            reset_first   = 0;
   ring_request_t first_request;
   int            reset_cycle   = -100;
@@ -75,7 +76,7 @@ module kokum_pib_tb_ring
     if (checking) watch();
     drive();
     if (reset_pending && ring_rst_n) begin
-      #(2.0);
+      #(reset_delay);
       assert_reset();
     end
   end
