@@ -111,7 +111,7 @@ CI_CHECKS ?= 1
 
 # REPAIR AND DETAILED PLACEMENT
 $(B)/%/placed.stamp: FORCE $(B)/%/global.odb
-	@$(call stamp,$(B)/$*/global.odb flow/place.tcl $(FLOW_COMMON),)
+	@$(call stamp,$(B)/$*/global.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON),)
 
 $(B)/%/placed.odb: $(B)/%/placed.stamp
 	$(call run,$(LEVEL_ENV) $(PNR_RUN) flow/place.tcl,place)

@@ -18,6 +18,9 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 }
 run_hook after_repair
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # LEGALIZATION AND SUPPLIES
 detailed_placement
 optimize_mirroring

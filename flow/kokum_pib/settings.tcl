@@ -72,6 +72,15 @@ set repair_rounds     2         ;# a second round on legal places mends the long
 set routing_layers    M2-M7
 set clock_layers      M4-M7
 
+# SPARE CELLS
+set spare_share       0.01      ;# of the logic cells, for functional and metal-only ECOs
+set spare_cells {
+  INVx2_ASAP7_75t_R   BUFx2_ASAP7_75t_R   NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
+}
+set spare_tie         TIELOx1_ASAP7_75t_R
+set spare_cluster     4         ;# spares to a tie, which sets the grid pitch
+
 # GLOBAL ROUTE
 # M2 keeps the most for pin access; the channel's long runs on M4 to M7 need
 # less held back.
