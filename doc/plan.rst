@@ -24,9 +24,9 @@ off on its own, and flat timing across the hierarchy is a script of our own.
    * - Item
      - Value
    * - top level
-     - ``kokum_pib``, about 16,000 own cells and 8 slices
+     - ``kokum_pib``, 33,766 own cells from synthesis, 45,315 routed, and 8 slices
    * - slice level
-     - ``pib_slice``, about 22,000 cells and 9 SRAMs
+     - ``pib_slice``, 19,247 cells from synthesis, 24,436 routed, and 9 SRAMs
    * - core clock ``clk``
      - 1.0 ns at SS, 0.63 V, 100 C; hold also at FF
    * - ring clock ``ring_clk``
@@ -44,6 +44,37 @@ The clock enters at the north centre. The slices' clock pins are on their north
 edges, so the top tree runs along the north channel and is balanced to the
 latency that the slice views give. The ring clock enters at the west end with the
 ring.
+
+Sizes. The first estimate gave the top about 16,000 own cells and the slice
+about 22,000. Synthesis gives 33,766 and 19,247, and the frozen layouts hold
+45,315 and 24,436 (the table below, ``make cell-table``). No function was cut
+to reach these figures and no logic was added.
+
+The hash and the core's seed copy came out as estimated: 4,864 cells against
+about 4,700, and 1,292 against 1,216 flops. The estimate missed the rest of the
+top:
+
+* The merge chain takes 20,135 cells, more than the whole estimate. Each of the
+  seven nodes has two landing buffers of three 130-bit words (5,502 flops and
+  12,741 cells in all), which the plan sized by the credit loop but never
+  counted, and its own key compare, end-word sums and 130-bit output select
+  and register (7,394 cells).
+* The two trunks take 2,217 cells, 940 of them flops.
+* The ring node holds the seed a second time in the ring domain (1,342 cells),
+  with its frame stage, read mux, transfer and counter snapshots (2,368).
+* Synthesis keeps every register by name and polarity, and the kit's flops
+  have a QN output only, so 5,900 inverters at the top stand directly on flop
+  outputs (3,327 of them in the landing buffers).
+
+The slice came in under its estimate although its posting buffer has 16
+entries instead of 8. Neither estimate counted the cells that the layout tool
+adds: at the top 2,943 hold cells, 6,549 repair buffers, 1,090 clock buffers,
+543 cells of logic that repair rebuilt, 397 port buffers and 545 spare cells
+and ties; in the slice 2,076, 1,556, 944, 203, 387 and 269. Before the stages
+read timing as sign-off does, hold repair alone added 11,441 cells at the top
+and 5,265 in the slice.
+
+.. include:: cell_table.rst
 
 Insert pipeline
 ---------------
@@ -373,21 +404,64 @@ via layer adds 1.5 to 2.5 mV, within the top's 14 mV.
 Kit update ECO
 --------------
 
-After the frozen design signs off, the kit bans the full-adder, half-adder and
-majority cells and the xp5 XOR2 and XNOR2 in every Vt, and raises area and edge
-capacitance by 10% on M1 to M3 and 6% on M4 to M7. A build script applies this
-to copies of the technology LEF and the extraction rules. The ECO then replaces
-each banned instance on the frozen databases, repairs timing with the new
-parasitics and routes incrementally, changing or moving at most 8% of instances
-per level, with macros, pins, grid and outline unchanged.
+After the frozen design signs off, the kit bans seven cells in every Vt (R, L
+and SL): FAx1, HAxp5, MAJIxp5, MAJx2, MAJx3, XOR2xp5 and XNOR2xp5. It also
+raises area and edge capacitance by 10% on M1 to M3 and 6% on M4 to M7, with
+resistance, vias, M8 and M9 unchanged. The ECO takes the frozen databases
+through the update at both levels, changing or moving at most 8% of a level's
+standard-cell instances, with macros, pins and their order, the grid and the
+outline as frozen.
 
 We plan for it from the first synthesis. The hash and compares hold about 2,900
 two-input XOR and XNOR cells at the top, so synthesis and repair keep the
-platform's don't-use list (every xp drive), keep XOR2xp5, XNOR2xp5, HAxp5 and
-MAJIxp5 barred even if hold repair frees other xp cells, and use no adder map.
-The banned classes that remain usable are held to a replacement cost: 3 changed
-instances for each full adder and 2 for each half adder or majority cell, at
-most 4% of a level's instances, which leaves the rest of the 8% for moves and
-timing repair. The frozen design keeps at least 20 ps of setup slack at SS inside
-each level for the added capacitance, and 1% spare cells are placed at both
-levels.
+platform's don't-use list (every xp drive), bar the full-adder, half-adder and
+majority cells in every drive, and use no adder map. The frozen release
+therefore holds no banned instance, and the frozen design keeps at least 20 ps
+of setup slack at SS and the flow's 5 ps hold margin inside each level for the
+added capacitance. Spare cells (1% of each level's logic, in clusters of four
+with a tie) are placed for functional and metal-only fixes; this update needs
+none.
+
+The update. The technology LEF holds no capacitance statement on any layer
+(LEF technology cards, layer electrical properties), so its copy is unchanged
+and the update lands where the capacitance is: the extraction rules, whose
+coupling, area and fringe columns of every table on M1 to M7 are raised, and
+the layer RC settings that the layout tool's estimates use. A build script
+writes the three copies under the build folder from the installed platform and
+reports every changed term layer by layer. On the frozen layouts of commit
+``6a430d8``'s flow the extracted capacitance of the signal nets rises by 7.9%
+in the slice and 7.1% at the top (``make kit-extract-LEVEL``).
+
+Stage order. The frozen RTL, constraints and scripts stay as they are, so make
+rebuilds the frozen databases, and the ECO is a stage on a copy of each:
+
+* The slice first, from its frozen routed database.
+* The slice's ECO views next: Liberty at SS, TT and FF written from the ECO
+  slice with its new parasitics, one corner a session; the LEF and pins are
+  those of the frozen slice.
+* The top last, from its frozen routed database, timed with those views.
+
+Each stage reads the frozen database, takes the updated layer RC and extracts
+with the updated rules, and times both modes at SS and FF as sign-off does. It
+counts the banned instances (none are expected) and replaces any it finds.
+Repair then mends slew and capacitance, setup and hold on the new parasitics,
+with a 5 ps hold margin as in the frozen flow. Every unchanged cell is locked
+in place while new and resized cells are legalized. The router reroutes the
+nets whose pins changed or moved, incrementally, and the stage fills and writes
+the GDS and the hand-off files.
+
+Budgets. The extra capacitance slows wires more than cells, so the longest
+paths lose most: about 4% of a path's wire delay, or up to 10 to 15 ps on the
+slowest paths of each level, which the frozen setup margins cover. Hold gets
+slightly easier on data paths, but the clock paths slow too, so hold repair
+may still add cells where the launch and capture branches differ. The changed
+share counts added, removed, resized and moved instances over the frozen
+level's standard-cell count, at most 8%, which is about 1,950 instances in the
+slice and 3,600 at the top.
+
+Checks. Each ECO level has its own sign-off configuration with the same
+locked limits, the updated LEF and rules at every corner, a frozen table on
+the frozen DEF (ports, pins, pin order and outline) and goals on the changed
+share. The macros' places and the supply nets are compared with the frozen
+DEF by a short script of our own, since the frozen table has no key for them,
+and the cell check fails on any banned instance.
