@@ -108,8 +108,8 @@ finding, and its state on the commit named in the README.
    * - T1
      - The seed gap's cells take about 66% of its 1,680 um2, so at the slices' 53% the gap would have to be 14.8 um wide, over the 12 um limit, and the hash may spill back into the north channel.
      - high
-     - None in the floorplan yet: the gap places at a target density of 0.70 with 25 overflow at global route, and the plan now has its fill read after every stage. The review's fallback is to split the hash by output over two 12 um gaps.
-     - top placement and global route (run record "Top north channel"); clock tree and routing of the top still to come
+     - None in the floorplan: the gap's tied logic fills 0.60 of its free rows, so the top places at a target density of 0.70 (fill 0.66), and every lower target or fence tried overflows at the gap's north end. The review's fallback, the hash split by output over two gaps, was not needed.
+     - run record "Seed gap density"; top routing and ``drc`` (no marker at the gap, whole top run on the frozen release)
    * - T2
      - The ring node sits between slices 3 and 4 in the ring order, but its seed words stand in the gap west of slice 3, and the wires between them cross slice 3 in a channel with no budget for them.
      - medium

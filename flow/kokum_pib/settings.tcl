@@ -65,7 +65,7 @@ set scan_sweep_window 60        ;# um
 set scan_sweep_slack  40        ;# flops a chain may hold over the lightest one
 
 # PLACEMENT
-set place_density     0.70      ;# the seed gap holds its hash cells only from 0.7 on
+set place_density     0.70      ;# the seed gap's tied logic fills 0.60 of its rows, and less room spills it north
 set place_options   {}
 set setup_margin      20        ;# ps kept at placement for the capacitance that the kit update adds
 set repair_rounds     2         ;# a second round on legal places mends the long channel wires
