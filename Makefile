@@ -378,6 +378,7 @@ clean-stamps:
 -include scripts/checks.mk
 include scripts/plan/plan.mk
 -include scripts/kit.mk
+include scripts/handoff.mk
 
 # FLAT TIMING
 # Both levels are timed together, one corner and mode a session: the top's

@@ -27,8 +27,9 @@ engine to the north and the storage writer to the south.
    * - east
      - ``ring_o_valid``, ``ring_o_data``, ``scan_in`` and ``scan_out`` bits 16 to 31 (slices 4 to 7), ``scan_out`` bits 32 to 37
 
-The pin order along each long edge is written by the flow into the block's LEF
-(``make abstract``), which is the reference for routing to the block.
+The pins of both long edges are listed in order, with layer and position, in
+the pin order note (Kokum-PIB pin order). The block's LEF in the hand-off is the
+reference for routing to the block.
 
 Signals of the block route on M1 to M7, and over the slices on M7 alone. M8 and M9
 carry power: the block's supply mesh ends on M9, where the chip's bump array
@@ -79,13 +80,111 @@ to 100 MHz. The 38 chains are listed in the interface note with the clock of
 each. SRAM accesses are held off while ``scan_en`` is high, so the arrays keep
 their contents through shift.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-The hand-off is the GDS, the LEF abstract, Liberty views at the slow, typical
-and fast corners, the final netlist, the extracted SPEF and the SDC of each mode,
-for the slice and the top, of the frozen and the ECO releases, with the ring's
-register map and the pin order of both long edges. The flow builds the slice's
-LEF and Liberty views from its placed database today (``make abstract``); the
-GDS, final netlists and SPEF follow from the routing stages, which the flow does
-not have yet (see the README).
+We hand off two releases of both levels. The frozen release is what the flow
+builds from the frozen RTL, constraints and scripts (``make final-kokum_pib``),
+and the ECO release is the kit-update ECO on a copy of it (``make eco-kokum_pib``),
+extracted with the updated rules. ``make handoff`` collects each release into a
+folder of its own, ``build/handoff/frozen`` and ``build/handoff/eco``, and
+``make handoff-frozen`` collects the frozen release alone. The targets take the
+releases as they were built and start no stage of the flow, so a missing
+database fails them. Both folders hold the same files for each level, with
+``LEVEL`` standing for ``pib_slice`` and ``kokum_pib``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Made by
+   * - ``LEVEL.gds``
+     - copy of the final GDS. The top's holds the slice's layout, and the fakeram cells are empty because the kit has no layout for them.
+   * - ``LEVEL.v``
+     - copy of the final netlist, without taps and fill cells
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - copies of the final extraction. The kit has one set of rules, so the three files of a release are the same.
+   * - ``LEVEL.lef``
+     - abstract of the final database, written in the SS session. Shapes within 1 um of the edge stay as drawn.
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model of the final database on that corner's SPEF, one corner to a session with only that corner's libraries loaded, under ``constraints/LEVEL.views.sdc``
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - copies of the constraints that the release was built with
+   * - ``manifest.txt``
+     - sha256 of every file above, one manifest for each release, so ``sha256sum -c manifest.txt`` checks a copy
+
+The views' constraints set the functional clock periods with propagated clocks
+and a 4 fF load on every output, and nothing else. A driving cell would be
+counted into every arc, and uncertainty and derates belong to the chip.
+``test_mode`` and ``scan_en`` are left free, so the same views serve both modes.
+The top's views are written with the slice views of the same folder, and the
+hand-off refuses a release whose top was placed with other slice views.
+
+The fakeram macros have a single typical timing view, which the flow, sign-off
+and the views use at every corner, derated by 10% in the constraints as the
+specification asks. Every figure and view that rests on the SRAMs therefore
+rests on typical-only timing and is an estimate at SS and FF. The Liberty views
+hold no path through an SRAM, because no slice port reaches an SRAM or is
+reached from one (Kokum-PIB timing, Use in the flow), but the slice's own
+timing, on which they rely, does.
+
+The ring's register map stays in the interface note (Kokum-PIB interface,
+Register ring). The pin order note (Kokum-PIB pin order) is generated from the
+top's final DEF by ``make pin-order``, and ``make check-pin-order`` fails on any
+difference of name, layer or position on the long edges between the frozen and
+the ECO DEF.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC of each mode times one level on its own netlist and SPEF. Every input
+is driven by a BUFx2_ASAP7_75t_R, and port delays count from the mean clock
+arrival of the level's own registers. The files take that reference from the
+procedure ``at_mean_arrival`` of the sign-off installation, which they source
+from ``/opt/signoff/sdc.tcl``. A user of the hand-off needs either that file or
+a procedure of the same name, defined before the SDC is read, that returns the
+options ``-clock CLOCK -reference_pin PIN`` for the clock pin of the register
+nearest the clock's mean arrival. The procedure gives ``-clock CLOCK`` alone
+unless ``clock_tree_built`` is set to 1, and the budgets then count from the
+ideal edge, so it must be set when the routed netlist is timed. The slice's
+files derate the fakeram cells by name, so the fakeram Liberty views must be
+read with the slice.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare cells for functional and metal-only fixes, 1% of its
+logic cells. They are inverters, buffers, NAND2, NOR2, AOI21, OAI21, AOI22 and
+OAI22 cells, in clusters of up to four on a grid over the free rows, and each
+cluster has a TIELOx1 cell that holds every spare input low. Outputs are open.
+They are placed after global placement and held by ``dont_touch`` through
+repair, the clock tree and routing, so they reach the final netlist, named
+``spare_N_K`` with the tie ``spare_N_tie`` on net ``spare_N_low``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares
+     - Ties
+     - Where
+     - Farthest row from a cluster
+   * - ``pib_slice``
+     - 208
+     - 61
+     - between the SRAMs, in the north channel and west of ``u_offset_ram2``
+     - 14.0 um
+   * - ``kokum_pib``
+     - 401
+     - 144
+     - 176 in the north channel, 175 in the south channel, 25 in each wide gap
+     - 10.4 um
+
+The figures are those of the frozen release, from ``make place-LEVEL``, which
+lists every cluster with its position in ``build/LEVEL/reports/placed_spares.txt``.
+A fix reaches the spares as a metal-only ECO on the routed database. The nearest
+cluster is taken from that list, the spare's inputs are moved from the tie net
+to the logic, its output drives the changed load, and only the touched nets are
+routed again. No cell moves, so the base layers stay as released. A fix inside
+the slice uses the slice's own spares and reaches all eight instances, which
+share one layout.
