@@ -2,6 +2,7 @@
 #           -rd lefs="FILES" -rd cells="GDS FILES" -rd allow_empty=REGEX -rd out=FILE
 # Streams a routed DEF to GDS and puts the cells' own layouts in place of
 # their LEF views.
+import os
 import re
 import sys
 
@@ -20,7 +21,7 @@ def fail(message):
 tech = pya.Technology()
 tech.load(lyt)
 options = tech.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

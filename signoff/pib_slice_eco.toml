@@ -1,0 +1,162 @@
+include = "signoff/pib_slice.limits.toml"
+design = "designs/pib_slice.json"
+
+# The kit update's copies of the technology LEF and the extraction rules.
+[vars]
+kit = "build/kit"
+
+[files]
+synth = "build/pib_slice/synth/pib_slice.v"
+def = "build/pib_slice_eco/final.def"
+gds = "build/pib_slice_eco/final.gds"
+
+# KIT UPDATE
+# The technology LEF comes first, and the cells' LEFs stay the kit's.
+[platform]
+lef = [
+  "$kit/asap7_tech_1x_201209.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "$kit/rcx_patterns.rules"
+
+# FROZEN LAYOUT
+# The ECO sizes cells and adds buffers, which the logic kind allows, and
+# moves only what it adds or resizes. Placement is left out, since
+# legalizing a resized cell moves it. The table has no key for the macros'
+# places or the supply grid, which the ECO stage compares with the frozen
+# layout itself.
+[frozen]
+start = "build/pib_slice/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+
+# ECO GOALS
+# At most 8% of the frozen standard cells may be added, removed, resized or
+# moved. The frozen count is the ECO's placed cells less those added and
+# plus those removed.
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.08
+
+# Sign-off has no key for barred or banned cells. The ECO stage fails on a
+# banned cell, and the project's cell check reads the ECO netlist as well.
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pib_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pib_slice.shift.sdc"]
+
+# PORT BUDGETS
+# The slice's own budgets, derived from the top's timing in the timing notes.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ins_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["sl_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["pst_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset bypass or test mux, so scan_en is its only test control and test_mode is a port for the top's wiring"
+
+# CROSSINGS
+# The ring node is the only place where clk and ring_clk meet. Its request,
+# acknowledge, need_all and pending levels enter pib_sync first stages, and
+# everything else it passes across is a held word.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.*"]
+to = ["u_ring.*stage1*"]
+reason = "request, acknowledge and status levels between the ring node and the core, each through a two-flop pib_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.*"]
+reason = "configuration staging word and counter snapshots, held while their request is open and taken only after the synchronized request"
+
+# POWER
+[power]
+mode = "func"
