@@ -240,10 +240,15 @@ lappend summary "electrical_violations_before $violations"
 if {$violations} {
   repair_design
 }
+# The top's setup margin covers the slice views at the boundary: flat timing
+# of the frozen release read its worst boundary path 37.4 ps worse than the
+# top timed through the views, and the ECO release missed by 16.4 ps flat
+# where the views read +4.6 ps.
+set setup_margin [dict get {pib_slice 0 kokum_pib 40} $level]
 set worst_setup [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -corner $scene}]]
-lappend summary [format "repair_setup %d" [expr {$worst_setup < 0}]]
-if {$worst_setup < 0} {
-  repair_timing -setup -skip_pin_swap
+lappend summary [format "repair_setup %d" [expr {$worst_setup < $setup_margin}]]
+if {$worst_setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
 
 # Every cell that the frozen layout has as it is, placed and of the same
