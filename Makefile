@@ -228,7 +228,7 @@ $(B)/%/reports/correlate_flow.txt: $(B)/%/final.gds flow/correlate.tcl
 	$(call run,$(CORNER_ENV) $(PNR_RUN) flow/correlate.tcl,correlate)
 
 correlate-%: $(B)/%/reports/correlate_flow.txt scripts/timing/correlate.py
-	$(PYTHON) scripts/timing/correlate.py --flow $< --signoff $(CORRELATE_SIGNOFF) | tee $(B)/$*/reports/correlate.md
+	$(PYTHON) scripts/timing/correlate.py --flow $< --signoff $(CORRELATE_SIGNOFF) --title $* > runs/correlation_$*.rst
 
 # The comparison must refuse a flow report with a line it cannot read.
 check-case-correlate:
@@ -305,23 +305,29 @@ signoff-early: early-pib_slice early-kokum_pib
 # SIGN-OFF
 # The sign-off configurations name the layouts under build/, so this target
 # refuses another build folder, and the slice views of the top must come from
-# the finished slice. The levels are built to GDS and judged in turn, the slice
-# first, because the top's check of the levels reads the slice's verdict. A
-# level passes with SIGNOFF PASS, or OPEN where every failure is on the
-# pending list. The own checks run even after a level has failed.
+# the finished slice. The frozen release is built to GDS and judged level by
+# level, the slice first, because the top's check of the levels reads the
+# slice's verdict; the kit-update ECO then runs on copies of both levels and
+# is judged the same way. A level passes with SIGNOFF PASS, or OPEN where every
+# failure is on the pending list. Every step runs even after one has failed,
+# and the run ends with a summary of the verdicts.
+SIGNOFF_STEPS = $(foreach level,$(LEVELS),final-$(level):signoff-$(level)) check-own check-release-frozen \
+                $(foreach level,$(LEVELS),eco-$(level):signoff-$(level)_eco) check-release-eco
+
 .PHONY: signoff check-case-gds check-case-correlate
 signoff:
 	@if [ "$(B)" != build ] || [ "$(VIEW_STAGE)" != final ]; then \
 	  echo "make signoff runs in build/ with the final slice views (B=$(B), VIEW_STAGE=$(VIEW_STAGE))"; exit 1; fi
-	@failed=; \
-	  for level in $(LEVELS); do \
-	    $(MAKE) --no-print-directory final-$$level && $(MAKE) --no-print-directory signoff-$$level \
-	      || failed="$$failed $$level"; \
+	@mkdir -p $(B)/signoff; summary=$(B)/signoff/summary.txt; : > $$summary; failed=; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$(echo $$step | tr ':' ' '); then verdict=PASS; \
+	    else verdict=FAIL; failed="$$failed $${step##*:}"; fi; \
+	    printf '%-4s %s\n' $$verdict "$${step##*:}" >> $$summary; \
 	  done; \
-	  $(MAKE) --no-print-directory check-own || failed="$$failed check-own"; \
-	  $(MAKE) --no-print-directory check-ir-share || failed="$$failed check-ir-share"; \
+	  echo "== sign-off summary"; cat $$summary; \
+	  grep -h '^SIGNOFF ' $(foreach level,$(LEVELS),$(B)/signoff/$(level).log $(B)/signoff/$(level)_eco.log) 2>/dev/null; \
 	  if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	  echo "sign-off passed: $(LEVELS) check-own check-ir-share"
+	  echo "sign-off passed: $(SIGNOFF_STEPS)"
 
 signoff-%: $(B)/%/final.gds
 	@mkdir -p $(B)/signoff
@@ -378,6 +384,8 @@ clean-stamps:
 -include scripts/checks.mk
 include scripts/plan/plan.mk
 -include scripts/kit.mk
+include scripts/eco_flow.mk
+include scripts/release.mk
 include scripts/handoff.mk
 
 # FLAT TIMING
@@ -395,8 +403,11 @@ FLAT_VIEWS ?= $(VIEWS)
 FLAT_CASES := ss_func ss_shift ff_func ff_shift
 FLAT_LINKS := slice views flat
 
-FLAT_SLICE_FILES      := $(B)/pib_slice/final.v $(B)/pib_slice/final_ss.spef $(B)/pib_slice/final_ff.spef
-FLAT_TOP_FILES_final  := $(B)/kokum_pib/final.v $(B)/kokum_pib/final_ss.spef $(B)/kokum_pib/final_ff.spef
+FLAT_SLICE_DIR ?= $(B)/pib_slice
+FLAT_TOP_DIR   ?= $(B)/kokum_pib
+
+FLAT_SLICE_FILES      := $(FLAT_SLICE_DIR)/final.v $(FLAT_SLICE_DIR)/final_ss.spef $(FLAT_SLICE_DIR)/final_ff.spef
+FLAT_TOP_FILES_final  := $(FLAT_TOP_DIR)/final.v $(FLAT_TOP_DIR)/final_ss.spef $(FLAT_TOP_DIR)/final_ff.spef
 FLAT_TOP_FILES_placed := $(B)/kokum_pib/placed.v $(B)/kokum_pib/placed.def
 FLAT_VIEW_FILES        = $(FLAT_VIEWS)/pib_slice.lef $(FLAT_VIEWS)/pib_slice_ss.lib $(FLAT_VIEWS)/pib_slice_ff.lib
 FLAT_INPUTS            = $(FLAT_SLICE_FILES) $(FLAT_TOP_FILES_$(FLAT_STAGE)) $(FLAT_VIEW_FILES)
@@ -405,7 +416,7 @@ FLAT_SOURCES := flow/flat_timing.tcl flow/common.tcl flow/kokum_pib/settings.tcl
 
 $(if $(FLAT_TOP_FILES_$(FLAT_STAGE)),,$(error FLAT_STAGE is final or placed, not $(FLAT_STAGE)))
 
-FLAT_TOP_SPEF_final  = $(B)/kokum_pib/final_$(1).spef
+FLAT_TOP_SPEF_final  = $(FLAT_TOP_DIR)/final_$(1).spef
 FLAT_TOP_SPEF_placed = $(FLAT_OUT)/kokum_pib_estimate.spef
 FLAT_ESTIMATE_placed = $(FLAT_OUT)/kokum_pib_estimate.spef
 
@@ -419,7 +430,7 @@ flat_env = DESIGN_TOP=kokum_pib LEVEL_OUT=$(FLAT_OUT) FLAT_STAGE=$(FLAT_STAGE) \
   FLAT_TOP_NETLIST=$(firstword $(FLAT_TOP_FILES_$(FLAT_STAGE))) \
   FLAT_TOP_SPEF=$(call FLAT_TOP_SPEF_$(FLAT_STAGE),$(call flat_part,$(1),2)) \
   FLAT_TOP_SDC=constraints/kokum_pib.$(call flat_part,$(1),3).sdc \
-  FLAT_SLICE_NETLIST=$(B)/pib_slice/final.v FLAT_SLICE_SPEF=$(B)/pib_slice/final_$(call flat_part,$(1),2).spef \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_DIR)/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_DIR)/final_$(call flat_part,$(1),2).spef \
   FLAT_SLICE_SDC=constraints/pib_slice.$(call flat_part,$(1),3).sdc \
   FLAT_VIEW_LEF=$(FLAT_VIEWS)/pib_slice.lef FLAT_VIEW_LIB=$(FLAT_VIEWS)/pib_slice_$(call flat_part,$(1),2).lib
 

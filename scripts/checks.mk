@@ -54,11 +54,12 @@ SCAN_BLOCK_pib_slice :=
 SCAN_BLOCK_kokum_pib := --block pib_slice --block-netlist $(B)/pib_slice/final.v \
                         --block-report $(B)/pib_slice/reports/cts_scan_chains.txt
 
-# $(call scan_shift,LEVEL,NETLIST,FOLDER) leaves the exit codes in $$trace and $$simulation
+# $(call scan_shift,LEVEL,NETLIST,FOLDER[,REPORT,BLOCK]) leaves the exit codes in $$trace and $$simulation
 scan_shift = rm -rf $(3) && mkdir -p $(3); \
   start=$$(date +%s%N); \
-  $(PYTHON) scripts/scan/scan_chains.py --top $(1) --netlist $(2) --report $(B)/$(1)/reports/scan_chains.txt \
-    $(SCAN_BLOCK_$(1)) $(SCAN_TRACE) --out $(3) > $(3)/trace.log 2>&1; trace=$$?; \
+  $(PYTHON) scripts/scan/scan_chains.py --top $(1) --netlist $(2) \
+    --report $(or $(4),$(B)/$(1)/reports/scan_chains.txt) \
+    $(or $(5),$(SCAN_BLOCK_$(1))) $(SCAN_TRACE) --out $(3) > $(3)/trace.log 2>&1; trace=$$?; \
   traced=$$(date +%s%N); simulation=2; touch $(3)/shift.log; \
   if [ -f $(3)/files.f ]; then \
     echo scripts/scan/scan_shift_tb.sv >> $(3)/files.f; \
