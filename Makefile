@@ -346,7 +346,7 @@ ci-flow: CI_CHECKS = 1
 ci-flow: $(B)/pib_slice/placed.odb ;
 
 CI_PARTS := ci-flow equiv-pib_slice check-floorplan-pib_slice synth-kokum_pib \
-            early-pib_slice early-synth-kokum_pib check-own
+            early-pib_slice early-synth-kokum_pib check-own check-own-cases
 
 ci:
 	@failed=; \

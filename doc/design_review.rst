@@ -1,14 +1,14 @@
 Kokum-PIB design review
 =======================
 
-The plan was reviewed four times against the requirements by readers who had
+The plan was reviewed five times against the requirements by readers who had
 no part in writing it. Each worked concrete cases through it and reported only
 faults it could show. The findings below are fixed in the plan (Kokum-PIB plan)
 and the interface note (Kokum-PIB interface), or say why not. R1 to R11 come
 from the first review, S1 to S6 from the second, T1 to T4 from the third,
 which read the move of the hash and the ring node's seed words into two wide
-gaps between slices, and U1 to U5 from the fourth, which read the top's new
-power grid. The last column names the test or run that covers each
+gaps between slices, U1 to U5 from the fourth, which read the top's new
+power grid, and V1 to V10 from the fifth, which read the kit-update ECO. The last column names the test or run that covers each
 finding, and its state on the commit named in the README.
 
 .. list-table::
@@ -150,3 +150,53 @@ finding, and its state on the commit named in the README.
      - low
      - The plan derives it: 1.35 ohm a square on M9 and 2.17 on M8, about 4 mV of mesh drop and 1.5 to 2.5 mV in a stack, within the 14 mV share.
      - top ``ir`` (9.7 mV, ``top_grid``)
+   * - V1
+     - Setup margin. At SS a x1 gate slows by about 6.5 ps per fF, so a chain of 25 NAND2x1 with 1.0 to 1.5 fF of local wire a net loses 23 to 32 ps at +10%, and the 550 um M5 run of the trunk 18 to 19 ps at +6%. The plan's 20 ps does not cover that.
+     - high
+     - The new kit was timed on the frozen layouts before the ECO ran. Sign-off reads the slice 0.3 ps worse; the layout tool reads the top's trunk into slice 7 38.5 ps worse, at +4.6 ps, and flat timing missed there by 16.4 ps. The top's ECO repairs setup to 40 ps, which covers the views' 37.4 ps at the boundary.
+     - ECO stage summaries; flat timing of the ECO release (+23.3 ps at SS)
+   * - V2
+     - The 8% budgets of 1,950 and 3,600 instances did not follow from the requirements' sizes, and the plan did not say whether fillers count or how new cells find room in filled rows.
+     - high
+     - The counts are the frozen levels' own (24,436 and 45,315 cells, fillers and taps aside). The stage removes the fillers, legalizes only new and resized cells, fills again and leaves the fillers out of the share, as sign-off's figures do.
+     - ECO stage summary (changed share 0.0000 and 0.0004); ``kokum_pib_eco`` goals
+   * - V3
+     - Hold at the slice inputs: the slice's clock insertion grows by 3 to 6 ps, the top's tree is not rebuilt, and a view read hold up to 25 ps better than flat timing when written with a driving cell. Nothing timed the ECO release flat.
+     - high
+     - The views are written without a driving cell, one corner a session. Flat timing of both levels now runs on the ECO release as well: hold +9.0 ps at FF, boundary hold +16.7 ps.
+     - release checks of the ECO (``make check-release-eco``)
+   * - V4
+     - The plan said every table on M1 to M7 is raised. The rows hold spacing, coupling, area and fringe, and resistance, and the resistance-only tables hold spacings in those columns, so raising every column would shift lookups and resistance.
+     - medium
+     - Only the coupling and the area and fringe columns of the capacitance tables change; a check of our own compares every figure with the kit's and refuses a copy in which anything else moved.
+     - ``make kit`` (kit check), ``check-case-kit``
+   * - V5
+     - No other target was held on the ECO release: SLVT swaps could pass 25%, added buffers raise utilization, and the chains and the four-state run were not repeated.
+     - medium
+     - The release checks run the cell and SLVT check, the banned-cell check, the scan shift through every chain of the final netlists, the IR share and flat timing on both releases. The four-state runs read the RTL alone, which both releases share. The macro and grid comparison has its bad inputs.
+     - ``make check-release-frozen``, ``check-release-eco``, ``check-case-frozen``
+   * - V6
+     - The slice's ECO GDS, netlist and parasitics were never named as inputs of the top, so the top could merge the frozen slices.
+     - medium
+     - The top's ECO merges the ECO slice's GDS, reads the ECO slice's views, and its sign-off reads the ECO slice's report; the flat timing of the ECO release reads the ECO slice's netlist and SPEF.
+     - ECO make rules; ``kokum_pib_eco`` levels
+   * - V7
+     - Repair in a session that starts from a database might take banned cells (an XOR2x1 sized down to XOR2xp5), and the kit has an SRAM-row flavour the ban list did not name.
+     - low
+     - Every ECO session bars the full-adder, half-adder and majority cells and the xp5 XOR2 and XNOR2 in every drive, the stage counts banned cells after repair and fails on any, and the flow reads only the R, L and SL libraries, so a cell of another flavour fails the cell check as unknown.
+     - ECO stage (``banned_left 0``); release cell checks
+   * - V8
+     - The layer RC script's single estimate for all layers was not named, and M1's near-zero capacitance stays near zero.
+     - low
+     - The estimates' figure is raised by 1.10, the larger factor; M1 carries no signal routes here.
+     - kit report
+   * - V9
+     - Spare cells add 1.25% of the instances and this update needs none.
+     - low
+     - None: the spares are kept for later functional and metal-only fixes, as the plan places them, and are not counted as changed.
+     - spare cells in both final DEFs
+   * - V10
+     - Sign-off compares the ECO with a rebuild of the frozen release, not with what was handed over.
+     - low
+     - The frozen databases are rebuilt from the frozen commit, which gave the same final DEFs byte for byte at both levels (hashes in the run record), and the hand-off's manifest names each file's hash.
+     - run record Kit-update ECO

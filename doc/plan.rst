@@ -424,13 +424,18 @@ none.
 
 The update. The technology LEF holds no capacitance statement on any layer
 (LEF technology cards, layer electrical properties), so its copy is unchanged
-and the update lands where the capacitance is: the extraction rules, whose
-coupling, area and fringe columns of every table on M1 to M7 are raised, and
-the layer RC settings that the layout tool's estimates use. A build script
-writes the three copies under the build folder from the installed platform and
-reports every changed term layer by layer. On the frozen layouts of commit
-``6a430d8``'s flow the extracted capacitance of the signal nets rises by 7.9%
-in the slice and 7.1% at the top (``make kit-extract-LEVEL``).
+and the update lands where the capacitance is. In the extraction rules each
+row of a capacitance table holds a spacing, the coupling to the neighbour, the
+area and fringe capacitance, and the resistance. The coupling and the area and
+fringe columns of every such table on M1 to M7 are raised; spacings,
+resistance columns and the resistance-only tables stay, and a check of our own
+compares every figure of the copy with the kit's. The layer RC settings that
+the layout tool's estimates use are raised as well, with the estimates' one
+figure for all layers by the larger factor, 1.10. A build script writes the
+three copies under the build folder from the installed platform and reports
+every changed term layer by layer. On the frozen layouts, OpenROAD's
+extraction with the new rules gives 7.9% more net capacitance in the slice and
+7.1% at the top (``make kit-extract-LEVEL``).
 
 Stage order. The frozen RTL, constraints and scripts stay as they are, so make
 rebuilds the frozen databases, and the ECO is a stage on a copy of each:
@@ -450,14 +455,20 @@ in place while new and resized cells are legalized. The router reroutes the
 nets whose pins changed or moved, incrementally, and the stage fills and writes
 the GDS and the hand-off files.
 
-Budgets. The extra capacitance slows wires more than cells, so the longest
-paths lose most: about 4% of a path's wire delay, or up to 10 to 15 ps on the
-slowest paths of each level, which the frozen setup margins cover. Hold gets
-slightly easier on data paths, but the clock paths slow too, so hold repair
-may still add cells where the launch and capture branches differ. The changed
-share counts added, removed, resized and moved instances over the frozen
-level's standard-cell count, at most 8%, which is about 1,950 instances in the
-slice and 3,600 at the top.
+Budgets. Most of the extra capacitance sits on long wires, and the worst
+paths of the frozen release are short enough that sign-off reads little loss:
+the slice goes from +153.7 to +153.4 ps of setup at SS. The layout tool, whose
+own extraction already reads about 8% more capacitance than sign-off's, reads
+the top's worst end (the trunk into slice 7) 38.5 ps slower under the new kit,
+at +4.6 ps, and flat timing of both levels with their new parasitics misses
+there by 16.4 ps, because the slice views read the boundary 37.4 ps better
+than flat timing does. The top's ECO therefore repairs setup to a 40 ps margin
+on the new parasitics, and the slice's only to 0. Hold changes by under 1 ps at
+either level and stays above the 5 ps margin. The changed share counts added,
+removed, resized and moved standard cells over the frozen level's count
+without taps and fillers, at most 8%, about 1,950 instances in the slice and
+3,600 at the top; the fillers are removed and laid again around the changed
+cells and are not counted.
 
 Checks. Each ECO level has its own sign-off configuration with the same
 locked limits, the updated LEF and rules at every corner, a frozen table on

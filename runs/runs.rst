@@ -5,7 +5,8 @@ Every setup figure is at the SS corner with the constraints' 5% derates and 30
 ps setup uncertainty, and every hold figure at the FF corner with 10 ps. Up to
 placement, wires are estimated and clocks ideal; after the clock tree, clocks
 are propagated, and after routing, parasitics are extracted. WNS and TNS are as
-the steps aim at them (the sign-off aim of the layout tool); the constraints'
+the steps read them, with the layout tool's sign-off aim up to commit
+``1355418`` and as sign-off reads them from ``28c09d1`` on; the constraints'
 own reading follows in brackets where it was read. The SRAMs have a typical view
 only, so every figure that rests on them is an estimate.
 
@@ -210,6 +211,69 @@ only, so every figure that rests on them is an estimate.
      - 12
      - 0
      - 86.89%
+   * - stages read timing as sign-off does (trial ``wt_aim``, ``28c09d1``)
+     - slice
+     - routed
+     - +146.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 55.14%
+   * - stages read timing as sign-off does (trial ``wt_aim``, ``28c09d1``)
+     - top
+     - routed
+     - +39.7
+     - 0
+     - +9.5
+     - 6
+     - 0
+     - 86.37%
+   * - spare cells, frozen release (``2a19ed5``, runs ``slice_frozen`` and ``top_frozen``)
+     - slice
+     - routed
+     - +150.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 55.50%
+   * - spare cells, frozen release (``2a19ed5``, runs ``slice_frozen`` and ``top_frozen``)
+     - top
+     - routed
+     - +47.5
+     - 0
+     - +9.0
+     - 110
+     - 0
+     - 86.35%
+   * - structured clock trunk, not adopted (trial ``wt_G``)
+     - top
+     - routed
+     - +1.2
+     - 0
+     - +9.3
+     - 4 after the tree
+     - not run
+     - not read
+   * - kit-update ECO (``6f60ccb``, runs ``slice_eco`` and ``top_eco``)
+     - slice
+     - ECO
+     - +149.3
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 55.50%
+   * - kit-update ECO (``6f60ccb``, runs ``slice_eco`` and ``top_eco``)
+     - top
+     - ECO
+     - +44.7
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 86.35%
 
 Utilization counts cells, taps and macros over the core, so at the top it
 holds the slices. The placed DEF of each level passes the early sign-off run
@@ -233,6 +297,11 @@ holds the slices. The placed DEF of each level passes the early sign-off run
   new grid, and its IR and DRC readings.
 - "Top bench after freeze: a test for a surviving mutant, dispatch assertions": the test ``close_repeat`` and the
   dispatch's assertions armed after a first reset.
+- "Flow timing against sign-off": why the stages read the top 73 ps slower than sign-off, the reading that replaced
+  it, and the correlation tables of the frozen release (generated into Flow against sign-off, slice and top).
+- "Top clock trial: a structured trunk, judged by the hold cells": the trunk that was not adopted.
+- "Seed gap density: why the top places at 0.70": review finding T1.
+- "Kit-update ECO at both levels": the update, the ECO's timing before and after, and what it changed.
 
 ``pib_slice_placed.png`` and ``kokum_pib_placed.png`` are written by
 ``make picture-pib_slice`` and ``make picture-kokum_pib`` (``flow/picture.tcl``)

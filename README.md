@@ -10,10 +10,10 @@ radix-sorts its keys and walks their chains, and the top merges the eight sorted
 streams into posting lists on one 128-bit output. A register ring on its own
 125 MHz clock carries the hash seed, the chunk limits and the counters.
 
-![Top level as routed (commit 1355418): eight slices in one row, the hash and its
-seed copy in the gap between slices 3 and 4, the ring node in the gap between
-slices 2 and 3, the record port and dispatch in the north channel, the merge
-chain in the south channel](runs/kokum_pib_final.png)
+![Top level of the frozen release as routed: eight slices in one row, the hash
+and its seed copy in the gap between slices 3 and 4, the ring node in the gap
+between slices 2 and 3, the record port and dispatch in the north channel, the
+merge chain in the south channel](runs/kokum_pib_final.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 derived margins (Kokum-PIB plan), the ports, word formats and register map
@@ -24,81 +24,92 @@ the integration notes (Kokum-PIB integration notes). Runs are recorded in
 
 ## Status
 
-Both levels pass their whole sign-off runs, from the committed flow to GDS,
-with nothing on the pending list: on commit `d4c1789` the slice `pib_slice` in
-run `slice_grid` and the top `kokum_pib` in run `top_grid`, and again on commit
-`55135cb`, after the assertion change below, in runs `slice_assert` and
-`top_assert` (each SIGNOFF PASS, every figure the same). The layout is that of
-commit `1355418`'s flow; no stage after synthesis changed since. The project's own checks pass on the same build, among them the IR share
-between the levels (1.87% of the 3% on VDD). The earlier whole run of the top,
-`top_final` on commit `c80ef87`, failed on IR drop and on three DRC rules in its
-power grid; the grid was redesigned for it (run record "Top power grid").
+Release 1.0 is the frozen release and its kit-update ECO, both built by
+`make signoff` from commit `RELEASE_COMMIT`. It is **not signed off**: the slice's
+ECO sign-off ends SIGNOFF OPEN on two rows of `signoff/pending` whose reason
+starts with 'tool:'. The kit update breaks no limit of the frozen slice, so
+the slice's ECO changes no cell and its DEF equals the frozen one byte for
+byte, which the sign-off command's frozen check refuses to compare ("frozen.start
+is the final layout itself"); its change-share goal then has no figure. The
+ECO stage's own count (no cell changed) and the project's comparison of
+macros, pins, outline and supply nets stand in. The other three configurations
+end SIGNOFF PASS, and the project's own checks pass at both releases.
 
-RTL freeze is declared at commit `da12fbe`. Any later RTL change needs a reason
-from a report, a review or a failing test, written in its commit and its run
-record. Both changes since touch only the assertions inside the RTL, and the
-synthesized netlists stay the same: `380cf13` after the gate-level top bench
-failed on the final netlist, and the dispatch's assertions after an RTL run
-from a random start failed (run record "Top bench after freeze").
+| Configuration | Run | Verdict |
+|---|---|---|
+| `pib_slice`, frozen | `slice_frozen` | PASS, 28 checks |
+| `kokum_pib`, frozen | `top_frozen` | PASS, 29 checks |
+| `pib_slice_eco` | `slice_eco` | OPEN: frozen and the change-share goal, tool rows |
+| `kokum_pib_eco` | `top_eco` | TOP_ECO_VERDICT |
 
-Figures come from the run and commit named in each cell. Setup is at SS and
-hold at FF; "aim" is the layout tool's reading with sign-off's factors, and the
-constraints' own reading follows in brackets. At the top the constraints'
-reading is the one that agrees with sign-off (run record "Top routing").
+RTL freeze stands at commit `da12fbe`; only assertions changed since, with the
+synthesized netlists the same. The frozen release's layouts come from the
+flow of commit `2a19ed5` and are rebuilt byte for byte by later commits (final
+DEFs `1264c3de...` and `3f5c8ae0...`); the outline, macros and pins are as in
+the earlier whole runs. The ECO is a stage on copies of the frozen databases
+(run record "Kit-update ECO").
 
-| Target | Specification | Slice | Top |
-|---|---|---|---|
-| Setup at placement, aim (constraints) | WNS no worse than -50 ps | +131.6 (+199.0) ps, `f3d0ff0` | +47.8 (+125.1) ps, `c80ef87` |
-| Setup and hold after the clock tree, aim (constraints) | met | +25.5 (+99.0) and +4.4 ps, `c80ef87` | -5.3 (+87.0) and +4.8 (+5.9) ps, `c80ef87` |
-| Setup and hold, routed and extracted, sign-off | met | +101.7 and +11.4 ps (`slice_grid`) | +85.0 and +7.8 ps (`top_grid`) |
-| Global route overflow | 0 | 0 | 12, cleared by detailed routing, `1355418` |
-| Router and DRC faults | 0 | 0 (`slice_grid`) | 0 (`top_grid`) |
-| Static IR drop | 1% slice, 2% top (3% in all) | 0.48% (`slice_grid`) | 1.39% (`top_grid`), 1.87% with the slice's (`make check-ir-share`) |
-| Whole sign-off | SIGNOFF PASS | PASS, 28 checks (`slice_grid`) | PASS, 29 checks (`top_grid`) |
-| Cells (synthesis / placed) | about 22,000 and 16,000 | 19,247 / 27,319 routed | 33,766 / 52,629 routed, `1355418` |
-| Slice utilization | 53% | 53.41% placed, 56.87% routed | - |
-| Channel width | at most 12 um | - | 12.0 um (two 12 um gaps between slices hold top logic) |
-| SLVT share | at most 25% | 0.24% routed | 9.22% routed, `1355418` |
-| Banned classes, ECO replacement cost | 0 after the ECO | 0, 0.00% | 0, 0.00% |
-| Inserts per cycle into one slice | at least 0.5 | 0.500 (slice bench `sustain`) | - |
-| Records per cycle | at least 2.0 | - | 2.000 (top bench `workload`) |
-| Drain, close to last word | at most 10,000 cycles | - | 7,224 (top bench `full_chunk`) |
-| Mutants, all modules / control | 26 of 30, 14 of 20 | 28 / 20 (`slice_grid`) | 27 / 18 (`top_grid`) |
-| Coverage, lines / branches | 90% | 100% / 99.4% (`slice_grid`) | 100% / 99.3% (`top_grid`) |
-| Gate-level bench | passes | synthesized and final (`slice_grid`) | synthesized and final, 24 runs (`top_grid`) |
-| Flat timing, routed, constraints | met | - | setup +104.3 ps at SS, hold +7.8 ps at FF (`make flat-timing`, `d4c1789`) |
+Figures come from the run named in each cell; setup is at SS and hold at FF,
+by sign-off. The SRAMs have a typical timing view only, so every figure that
+rests on them is an estimate.
 
-The top's whole run `top_grid` passed 29 checks, among them bench, coverage,
-mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, routing,
-drc, lvs, power (448 mW, 427 mW of it in the slices), ir, slack, clocks,
-electrical, sdc, constrained, exceptions, levels and goals. Clock latency is
-611 ps, skew 32.9 ps and skew at the port registers 20.0 ps. The deck ran on a
-sample of 368 of the die's 1,836 windows, as sign-off draws them, and a second
-draw on other windows (`drc_seed2`) passed as well.
+| Target | Specification | Slice, frozen | Slice, ECO | Top, frozen | Top, ECO |
+|---|---|---|---|---|---|
+| Setup and hold, routed and extracted | met | +153.7 / +8.9 ps | +153.4 / +9.1 ps | +62.2 / +8.9 ps | TOP_ECO_TIMING |
+| Flat timing, setup / hold | met | - | - | +27.0 / +9.0 ps | +23.3 / +9.0 ps |
+| Die area | slice at most 17,940 um2, top at most 175,050 um2 | 17,937.9 um2 | 17,937.9 um2 | 175,043 um2 | 175,043 um2 |
+| Static IR drop | 1% slice, 2% top, 3% in all | 0.48% | 0.48% | 1.38%, 1.86% with the slice's | TOP_ECO_IR |
+| Router and DRC faults | 0 | 0 | 0 | 0 | 0 |
+| Global route overflow | 0 | 0 | - | 110, cleared by detailed routing | - |
+| Cells | about 22,000 and 16,000 planned | 24,436 routed | 24,436 | 45,315 routed | 45,315 |
+| Banned cells | 0 after the ECO | 0 | 0 | 0 | 0 |
+| Changed share | at most 8% | - | 0.00% | - | 0.04% (19 resized) |
+| SLVT share | at most 25% | 0.05% | 0.05% | 5.44% | 5.44% |
+| Slice utilization | 53% | 53.38% placed, 55.50% routed | same | - | - |
+| Inserts per cycle into one slice | at least 0.5 | 0.500 | 0.500 | - | - |
+| Records per cycle | at least 2.0 | - | - | 2.000 | 2.000 |
+| Drain, close to last word | at most 10,000 cycles | - | - | 7,224 | 7,224 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 28 / 20 | 28 / 20 | 27 / 18 | 27 / 18 |
+| Coverage, lines / branches | 90% | 100% / 99.4% | same | 100% / 99.3% | same |
+| Power | - | 53.1 mW | 53.1 mW | 442.5 mW (424.9 in slices) | TOP_ECO_POWER |
+| Clock latency, skew at port registers | within 5% or 30 ps of the mean | 255 ps, 10.7 ps | 259 ps, 10.9 ps | 647 ps, 34.4 ps | TOP_ECO_CLOCK |
 
-The SRAMs have a typical timing view only, so every figure that rests on them is
-an estimate. The run records are in `runs/`, with the table of runs in Runs.
+The frozen release keeps hold margins of +8.9 ps in each level at FF, on top
+of the constraints' 10 ps of hold uncertainty: the flow repairs hold to a 5 ps
+margin at both levels, and flat timing, which reads hold inside a level 4 to
+6 ps worse than the level alone, read +9.0 ps.
+
+The stages of both levels now read timing as sign-off does, which took the
+top's hold cells from 11,441 to 2,943 and the slice's from 5,265 to 2,076 (run
+record "Flow timing against sign-off"); the flow's worst slack agrees with
+sign-off's within 3 ps for hold and reads setup worse, and every difference
+over 10 ps has a cause in that record. A structured clock trunk at the top was
+tried and not adopted (run record "Top clock trial"). Both levels carry 1%
+spare cells (208 and 61 ties in the slice, 401 and 144 at the top). The plan's
+sizes are corrected by a table of cells by unit (Kokum-PIB plan, Levels, clocks
+and modes). The run records are in `runs/`, with the table of runs in Runs.
 
 ## Open
 
-- The top's setup with the aim reads far worse than sign-off (run record "Top
-  routing"), so the flow repairs against a reading it cannot trust at the top.
+- The slice's ECO sign-off cannot judge an ECO that changes nothing (the two
+  tool rows above).
 - Five mutants of the top's draw survive and change no port in any run we
-  found (Kokum-PIB verification, Not covered). The sixth survivor at freeze,
-  `w_first` held high in the insert path, is now caught by the top run
-  `chains+close_repeat` (`top_grid`).
-- The seed gap places only at a target density of 0.70 (review finding T1).
-- The top's own logic is about 2.5 times the plan's estimate of 16,000 cells,
-  within the bar of 1.5 times the specification's 32,000.
-- The kit update and its ECO are not started.
+  found (Kokum-PIB verification, Not covered). A reset pulse of exactly the
+  minimum is now tested (`reset_pulse`), but no port shows the core reset
+  synchronizer's first stage.
 - The kit gives one RC corner, so the SS, TT and FF parasitics are the same at
   both levels, in the flow and in sign-off.
-- The top's `rst_n` has no minimum low time in the interface. A pulse shorter
-  than a cycle reaches the core as a reset of two edges, which the RTL's
-  assertions, armed after four, then judge without a full reset (found by
-  reading the RTL, not simulated).
-- The flat timing script's empty-report check has no bad input in
-  `tests/cases/`.
+- The layout tool's extraction reads about 8% more net capacitance than
+  sign-off's, so the flow reads long-wire paths 13 to 23 ps worse; we keep the
+  margin rather than change extractors.
+- The flow picks the port budgets' reference registers when a stage reads the
+  constraints, before that stage has parasitics (5 ps at the top against
+  sign-off's pick).
+- A narrower row halo in the seed gap would give its logic more room but was
+  not run through DRC (run record "Seed gap density").
+- The gap between the slice views and flat timing at the boundary is 37 to 38
+  ps at SS; the top's ECO repairs setup to 40 ps for it, the frozen flow does
+  not.
 
 ## Building and testing
 
@@ -121,7 +132,11 @@ Other targets:
 |---|---|
 | `make all` | both levels through placement and global route, and the pictures |
 | `make route-pib_slice final-pib_slice` | the slice's clock tree, routing, fill and GDS |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of each, the own checks and the IR share between the levels |
+| `make signoff` | both levels from a clean checkout to GDS, their whole sign-off and the own checks of the frozen release, then the kit-update ECO of both levels, their sign-off and the ECO release's checks, with a summary of verdicts |
+| `make eco-pib_slice eco-kokum_pib` | the kit-update ECO on copies of the frozen databases |
+| `make handoff` | the hand-off views of both releases in `build/handoff/` (Kokum-PIB integration notes) |
+| `make correlate-LEVEL` | the flow's worst endpoints beside the last sign-off run's |
+| `make cell-table` | the plan's table of cells by unit |
 | `make flat-timing` | both levels timed together from their final netlists and parasitics, every corner and mode |
 | `make picture-final-kokum_pib` | the picture of the finished top |
 | `make check-own` | the project's own checks alone |
