@@ -69,12 +69,12 @@ control (1), the dispatch (2) and the channel logic at slices 0, 2, 5, 6 and 7
      - +153.7 ps
      - +153.4 ps
      - +62.2 ps
-     - SETUP_TOP_ECO
+     - +48.9 ps
    * - hold at FF
      - +8.9 ps
      - +9.1 ps
      - +8.9 ps
-     - HOLD_TOP_ECO
+     - +9.0 ps
    * - flat timing, setup at SS / hold at FF
      - -
      - -
@@ -84,7 +84,7 @@ control (1), the dispatch (2) and the channel logic at slices 0, 2, 5, 6 and 7
      - -
      - not measured
      - -
-     - SHARE_TOP_ECO
+     - 0.05% (19 resized, 2 moved)
 
 The slice's ECO sign-off stops in its frozen check with "frozen.start is the
 final layout itself", since the ECO's DEF is the frozen one, and its goal on

@@ -14,6 +14,22 @@ kokum_pib,setup_slack_ns,0.062221
 kokum_pib,synth_cells,33766
 kokum_pib,timed_endpoints,60430
 kokum_pib,wire_length_um,637011
+kokum_pib_eco,bench_drain_cycles,4801
+kokum_pib_eco,bench_records_per_cycle,2
+kokum_pib_eco,cell_area_um2,7318.23
+kokum_pib_eco,core_area_um2,174799
+kokum_pib_eco,die_area_um2,175043
+kokum_pib_eco,eco_changed_share,0.000463423
+kokum_pib_eco,excepted_endpoints,23160
+kokum_pib_eco,exceptions,15
+kokum_pib_eco,hold_slack_ns,0.008977
+kokum_pib_eco,max_delays_ns,11
+kokum_pib_eco,period_ns,1
+kokum_pib_eco,power_mw,443.257
+kokum_pib_eco,setup_slack_ns,0.048946
+kokum_pib_eco,synth_cells,33766
+kokum_pib_eco,timed_endpoints,60430
+kokum_pib_eco,wire_length_um,637023
 pib_slice,bench_inserts_per_cycle,0.5
 pib_slice,cell_area_um2,4959.17
 pib_slice,core_area_um2,17937.9

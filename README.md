@@ -40,7 +40,7 @@ end SIGNOFF PASS, and the project's own checks pass at both releases.
 | `pib_slice`, frozen | `slice_frozen` | PASS, 28 checks |
 | `kokum_pib`, frozen | `top_frozen` | PASS, 29 checks |
 | `pib_slice_eco` | `slice_eco` | OPEN: frozen and the change-share goal, tool rows |
-| `kokum_pib_eco` | `top_eco` | TOP_ECO_VERDICT |
+| `kokum_pib_eco` | `top_eco` | 29 checks pass; levels fails while the slice's ECO run reads FAIL (see below) |
 
 RTL freeze stands at commit `da12fbe`; only assertions changed since, with the
 synthesized netlists the same. The frozen release's layouts come from the
@@ -55,15 +55,15 @@ rests on them is an estimate.
 
 | Target | Specification | Slice, frozen | Slice, ECO | Top, frozen | Top, ECO |
 |---|---|---|---|---|---|
-| Setup and hold, routed and extracted | met | +153.7 / +8.9 ps | +153.4 / +9.1 ps | +62.2 / +8.9 ps | TOP_ECO_TIMING |
+| Setup and hold, routed and extracted | met | +153.7 / +8.9 ps | +153.4 / +9.1 ps | +62.2 / +8.9 ps | +48.9 / +9.0 ps |
 | Flat timing, setup / hold | met | - | - | +27.0 / +9.0 ps | +23.3 / +9.0 ps |
 | Die area | slice at most 17,940 um2, top at most 175,050 um2 | 17,937.9 um2 | 17,937.9 um2 | 175,043 um2 | 175,043 um2 |
-| Static IR drop | 1% slice, 2% top, 3% in all | 0.48% | 0.48% | 1.38%, 1.86% with the slice's | TOP_ECO_IR |
+| Static IR drop | 1% slice, 2% top, 3% in all | 0.48% | 0.48% | 1.38%, 1.86% with the slice's | 1.41%, 1.89% with the slice's |
 | Router and DRC faults | 0 | 0 | 0 | 0 | 0 |
 | Global route overflow | 0 | 0 | - | 110, cleared by detailed routing | - |
 | Cells | about 22,000 and 16,000 planned | 24,436 routed | 24,436 | 45,315 routed | 45,315 |
 | Banned cells | 0 after the ECO | 0 | 0 | 0 | 0 |
-| Changed share | at most 8% | - | 0.00% | - | 0.04% (19 resized) |
+| Changed share | at most 8% | - | 0.00% | - | 0.05% (19 resized, 2 moved) |
 | SLVT share | at most 25% | 0.05% | 0.05% | 5.44% | 5.44% |
 | Slice utilization | 53% | 53.38% placed, 55.50% routed | same | - | - |
 | Inserts per cycle into one slice | at least 0.5 | 0.500 | 0.500 | - | - |
@@ -71,8 +71,8 @@ rests on them is an estimate.
 | Drain, close to last word | at most 10,000 cycles | - | - | 7,224 | 7,224 |
 | Mutants, all / control | 26 of 30, 14 of 20 | 28 / 20 | 28 / 20 | 27 / 18 | 27 / 18 |
 | Coverage, lines / branches | 90% | 100% / 99.4% | same | 100% / 99.3% | same |
-| Power | - | 53.1 mW | 53.1 mW | 442.5 mW (424.9 in slices) | TOP_ECO_POWER |
-| Clock latency, skew at port registers | within 5% or 30 ps of the mean | 255 ps, 10.7 ps | 259 ps, 10.9 ps | 647 ps, 34.4 ps | TOP_ECO_CLOCK |
+| Power | - | 53.1 mW | 53.1 mW | 442.5 mW (424.9 in slices) | 443.3 mW |
+| Clock latency, skew at port registers | within 5% or 30 ps of the mean | 255 ps, 10.7 ps | 259 ps, 10.9 ps | 647 ps, 34.4 ps | 659 ps, 35.5 ps |
 
 The frozen release keeps hold margins of +8.9 ps in each level at FF, on top
 of the constraints' 10 ps of hold uncertainty: the flow repairs hold to a 5 ps
