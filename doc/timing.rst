@@ -324,6 +324,23 @@ Use in the flow
 
 The flow reads the same files. It sources them again after the clock tree, with
 ``clock_tree_built`` set, so that port delays take the reference register.
+Every stage reads timing as sign-off does: the tables with these files'
+derates, uncertainty and budgets, the slices' views at the top and, after
+routing, extracted parasitics, with no share on late data and no crosstalk
+(run record "Flow timing against sign-off"). Setup repair at placement keeps
+20 ps of margin, hold repair 5 ps at both levels, and the ECO at the top 40 ps
+of setup for the views' optimism at the slice boundary.
+
+The layout tool's timer differs from sign-off's in three places that the
+correlation of the frozen release shows:
+
+- Its extraction reads about 8% more net capacitance, so long-wire paths read
+  13 to 23 ps worse in the flow.
+- On an output's setup check it takes the reference register's early clock
+  arrival, so outputs read 26 to 75 ps worse in the flow.
+- Under a bound that ignores clock latency it drops the reference register's
+  arrival from an input delay, so ``scan_en`` into the slices reads 250 to 400
+  ps better in the flow, against more than 4 ns of slack.
 
 The shift paths between flops are timed in ``func`` as well, because the scan
 flop's SI check does not depend on SE. The ``scan_en`` tree, and its hold into the
