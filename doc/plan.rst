@@ -418,9 +418,13 @@ platform's don't-use list (every xp drive), bar the full-adder, half-adder and
 majority cells in every drive, and use no adder map. The frozen release
 therefore holds no banned instance, and the frozen design keeps at least 20 ps
 of setup slack at SS and the flow's 5 ps hold margin inside each level for the
-added capacitance. Spare cells (1% of each level's logic, in clusters of four
-with a tie) are placed for functional and metal-only fixes; this update needs
-none.
+added capacitance. Spare cells (1% of each level's logic: inverters, buffers,
+NAND2, NOR2, AOI21, OAI21, AOI22 and OAI22, in clusters of up to four with a
+tie cell, inputs tied low, held by dont-touch) are placed after global
+placement for functional and metal-only fixes: 208 with 61 ties in the slice,
+no row farther than 14 um from one, and 401 with 144 ties at the top, 176 in
+the north channel, 175 in the south channel and 25 in each wide gap, with room
+for every cluster. This update needs none.
 
 The update. The technology LEF holds no capacitance statement on any layer
 (LEF technology cards, layer electrical properties), so its copy is unchanged
