@@ -19,7 +19,7 @@ RELEASE_CELL_MACROS := fakeram_256x64 fakeram7_256x32 fakeram_256x128 pib_slice
 $(RELEASES:%=check-release-%): check-release-%:
 	@failed=; \
 	  for level in $(OWN_LEVELS); do \
-	    dir=$(B)/$$level$(if $(filter eco,$*),_eco); \
+	    dir=$(B)/$${level}$(if $(filter eco,$*),_eco); \
 	    $(PYTHON) scripts/check_cells.py --eco-banned --top $$level $(RELEASE_CELL_MACROS:%=--macro %) \
 	      $$dir/final.v || failed="$$failed cells-$$level"; \
 	  done; \
