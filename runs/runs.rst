@@ -275,6 +275,33 @@ only, so every figure that rests on them is an estimate.
      - 0
      - 86.35%
 
+Clean-checkout release run ``clean_93d4526``: ``make signoff`` on a fresh clone
+of commit ``93d4526`` with an empty build folder, on a new machine, started
+2026-12-23 06:16 and ended 08:59 UTC (8 threads; CI ran beside it for its
+first 13 minutes). It rebuilt both levels from the RTL to GDS with the same
+final DEFs as before (SHA-256 ``1264c3de...`` slice, ``3f5c8ae0...`` top,
+``68569277...`` top ECO; the slice's ECO DEF equals its frozen one) and read
+every sign-off figure of ``slice_frozen``, ``top_frozen``, ``slice_eco`` and
+``top_eco`` again, equal. Verdicts: ``pib_slice`` SIGNOFF PASS (28 checks),
+``kokum_pib`` SIGNOFF PASS (29), own checks and frozen release checks pass,
+``pib_slice_eco`` SIGNOFF OPEN (frozen and the change-share goal, the two tool
+rows), ``kokum_pib_eco`` SIGNOFF OPEN (levels, reading the slice's OPEN), ECO
+release checks failed: the cell check read ``build//final.v`` because the
+make file wrote ``$level_eco`` for ``${level}_eco``. With that mended (commit
+``e139591``), ``make check-release-eco`` on the same build passed (cells
+24,436 and 45,315, no banned cell, SLVT 0.05% and 5.43%, every chain shifted,
+IR share 1.89% VDD and 1.59% VSS of 3%, flat timing +23.3 ps setup at SS and
++9.0 ps hold at FF, macros, pins, outline, supply nets and pin order as
+frozen), and ``make handoff`` wrote both releases' views. Sign-off excerpt::
+
+  SIGNOFF PASS pib_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS kokum_pib: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF OPEN pib_slice_eco (not signed off): 27 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN kokum_pib_eco (not signed off): 29 passed; open: levels; not applicable: lock, antenna, rebuilt, faults
+
+Lock reads N/A in a clone outside the project's own checkout, which has no
+lock beside it to compare; ``signoff lock`` in the project's checkout passes.
+
 Utilization counts cells, taps and macros over the core, so at the top it
 holds the slices. The placed DEF of each level passes the early sign-off run
 (lock, taps, sdc, constrained, exceptions). The records:
