@@ -49,7 +49,7 @@ nets stand in. Both frozen configurations end SIGNOFF PASS with no pending row.
 | ECO release checks | failed: the cell check of the ECO release read no netlist, a fault of the release make file (`$level_eco` taken as one shell variable) |
 
 The make file's fault is mended in commit `e139591`, and the ECO release checks
-then passed on the same build (cells and banned cells 0 at both levels, scan
+then passed on the same build (cell counts, no banned cell at either level, scan
 shift, IR share, flat timing, macros, pins, outline and supply nets, pin
 order). `make handoff` built both releases' views from that build in one
 minute. In that run the final DEFs were again `1264c3de...` (slice, frozen and
