@@ -299,6 +299,18 @@ frozen), and ``make handoff`` wrote both releases' views. Sign-off excerpt::
   SIGNOFF OPEN pib_slice_eco (not signed off): 27 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, levels, faults
   SIGNOFF OPEN kokum_pib_eco (not signed off): 29 passed; open: levels; not applicable: lock, antenna, rebuilt, faults
 
+Clean-checkout release run ``clean_e139591``: ``make signoff`` on a fresh clone
+of commit ``e139591`` with an empty build folder, 2026-12-23 08:59 to 11:08
+UTC (8 threads), the release run that the README names. It gave the same
+final DEFs and every sign-off figure of ``clean_93d4526`` again, the same four
+sign-off verdicts, and all own and release checks of both releases pass; make
+ended ``sign-off passed``. Sign-off excerpt::
+
+  SIGNOFF PASS pib_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS kokum_pib: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF OPEN pib_slice_eco (not signed off): 27 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN kokum_pib_eco (not signed off): 29 passed; open: levels; not applicable: lock, antenna, rebuilt, faults
+
 Lock reads N/A in a clone outside the project's own checkout, which has no
 lock beside it to compare; ``signoff lock`` in the project's checkout passes.
 

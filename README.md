@@ -25,20 +25,21 @@ the integration notes (Kokum-PIB integration notes). Runs are recorded in
 ## Status
 
 Release 1.0 is the frozen release and its kit-update ECO, both built and judged
-by one `make signoff` on a clean clone of commit `93d4526` (run
-`clean_93d4526`, 2026-12-23, 2 h 43 min on 8 threads). It is **not signed
-off**: the slice's ECO sign-off ends SIGNOFF OPEN on two rows of
-`signoff/pending` whose reason starts with 'tool:', and the top's ECO sign-off
-ends OPEN because its levels check reads the slice's OPEN verdict. The kit
-update breaks no limit of the frozen slice, so the slice's ECO changes no cell
-and its DEF equals the frozen one byte for byte, which the sign-off command's
-frozen check refuses to compare ("frozen.start is the final layout itself");
-its change-share goal then has no figure. Sign-off 1.6d, tried again on
-2026-12-23, stops with the same message. The ECO stage's own count (no cell
-changed) and the project's comparison of macros, pins, outline and supply
-nets stand in. Both frozen configurations end SIGNOFF PASS with no pending row.
+by one `make signoff` on a clean clone of commit `e139591` (run
+`clean_e139591`, 2026-12-23, 08:59 to 11:08 UTC on 8 threads; later commits
+change only documents). It is **not signed off**: the slice's ECO sign-off
+ends SIGNOFF OPEN on two rows of `signoff/pending` whose reason starts with
+'tool:', and the top's ECO sign-off ends OPEN because its levels check reads
+the slice's OPEN verdict. The kit update breaks no limit of the frozen slice,
+so the slice's ECO changes no cell and its DEF equals the frozen one byte for
+byte, which the sign-off command's frozen check refuses to compare
+("frozen.start is the final layout itself"); its change-share goal then has no
+figure. Sign-off 1.6d, tried again on 2026-12-23, stops with the same message.
+The ECO stage's own count (no cell changed) and the project's comparison of
+macros, pins, outline and supply nets stand in. Both frozen configurations end
+SIGNOFF PASS with no pending row, and every own check passes at both releases.
 
-| Step of `make signoff` | Verdict in `clean_93d4526` |
+| Step of `make signoff` | Verdict in `clean_e139591` |
 |---|---|
 | `pib_slice`, frozen | SIGNOFF PASS, 28 checks |
 | `kokum_pib`, frozen | SIGNOFF PASS, 29 checks |
@@ -46,17 +47,18 @@ nets stand in. Both frozen configurations end SIGNOFF PASS with no pending row.
 | frozen release checks | pass |
 | `pib_slice_eco` | SIGNOFF OPEN: frozen and the change-share goal, the two tool rows; 27 checks pass |
 | `kokum_pib_eco` | SIGNOFF OPEN: levels (the slice's ECO verdict); 29 checks pass |
-| ECO release checks | failed: the cell check of the ECO release read no netlist, a fault of the release make file (`$level_eco` taken as one shell variable) |
+| ECO release checks | pass |
 
-The make file's fault is mended in commit `e139591`, and the ECO release checks
-then passed on the same build (cell counts, no banned cell at either level, scan
-shift, IR share, flat timing, macros, pins, outline and supply nets, pin
-order). `make handoff` built both releases' views from that build in one
-minute. In that run the final DEFs were again `1264c3de...` (slice, frozen and
-ECO alike) and `3f5c8ae0...` (top, frozen) and `68569277...` (top, ECO); the
-lock is compared in the project's own checkout (`signoff lock`: LOCK PASS),
-since a clone elsewhere has no lock to compare and sign-off reads lock N/A
-there. CI (`.ci/run`) passed on a clean clone of `93d4526` in 13 min 12 s.
+The final DEFs were again `1264c3de...` (slice, frozen and ECO alike),
+`3f5c8ae0...` (top, frozen) and `68569277...` (top, ECO). An earlier clean run
+of commit `93d4526` (`clean_93d4526`) gave the same layouts and verdicts but
+for the ECO release checks, whose cell check read no netlist through a fault
+of the release make file, mended in `e139591`; `make handoff` built both
+releases' views from that run's build in one minute. The lock is compared in
+the project's own checkout (`signoff lock`: LOCK PASS), since a clone elsewhere
+has no lock beside it and sign-off reads lock N/A there. CI (`.ci/run`) passed
+on a clean clone of `93d4526` in 13 min 12 s; `e139591` changes only the
+release make file, which CI does not run.
 
 RTL freeze stands at commit `da12fbe`; only assertions changed since, with the
 synthesized netlists the same. The frozen release's layouts come from the
@@ -67,8 +69,8 @@ the earlier whole runs. The ECO is a stage on copies of the frozen databases
 
 Figures come from the whole sign-off runs `slice_frozen` and `top_frozen`
 (flow of commit `2a19ed5`) and `slice_eco` and `top_eco` (commit `6f60ccb`),
-and `clean_93d4526` read every one of them again, equal; flat timing, the IR
-share and the cell counts are from the release checks of `clean_93d4526`.
+and `clean_e139591` read every one of them again, equal; flat timing, the IR
+share and the cell counts are from the release checks of `clean_e139591`.
 Setup is at SS and hold at FF, by sign-off. The SRAMs have a typical timing view only, so every figure that
 rests on them is an estimate.
 
@@ -114,9 +116,8 @@ and modes). The run records are in `runs/`, with the table of runs in Runs.
   tool rows above), and the top's ECO sign-off reads that OPEN verdict through
   its levels check, so neither ECO configuration ends SIGNOFF PASS.
 - The release checks are not part of CI's `make check` (they need both routed
-  releases), so the fault in the ECO release's cell check was first seen by
-  the clean-checkout run; the whole `make signoff` has not yet been repeated on
-  the mended commit, only the ECO release checks on the same build.
+  releases), so the fault in the ECO release's cell check was first seen by a
+  clean-checkout run.
 - Five mutants of the top's draw survive and change no port in any run we
   found (Kokum-PIB verification, Not covered). A reset pulse of exactly the
   minimum is now tested (`reset_pulse`), but no port shows the core reset
