@@ -17,12 +17,19 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # LIBRARIES AND BARRED CELLS
 # The first threshold gives the flops and the clock cells. Beside the
-# platform's list (every xp and x1p drive), the full adder, half adder and
-# majority cells are barred in every drive, because the kit update bans them
-# and an ECO would otherwise have to replace each one.
+# platform's list (every xp and x1p drive, the scan flops and clock gates),
+# DFFHQx4 is barred because it has a Q output and the scan flops have QN
+# only, so the scan swap has no twin for it. The cells that the kit update
+# bans stay free where synthesis finds them worth their cost, but for the
+# full adder at the top: its 1,251 full adders would project 15.8% of the
+# level's cells to the ECO, over the 6% that the plan allows a level.
 export SYNTH_VTS := LVT RVT SLVT
-export DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
-                    XOR2xp5* XNOR2xp5* HAxp5* MAJIxp5* FA* HA* MAJ*
+export DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE_pib_slice := $(DONT_USE)
+DONT_USE_kokum_pib := $(DONT_USE) FAx1*
+
+# The ECO's repair takes nothing that the kit update bans.
+ECO_DONT_USE := $(DONT_USE) FAx1* HAxp5* MAJIxp5* MAJx2* MAJx3* XOR2xp5* XNOR2xp5*
 RAMS := fakeram_256x64 fakeram7_256x32 fakeram_256x128
 
 # LEVELS
@@ -57,7 +64,7 @@ MACRO_LIBS_FF_kokum_pib := $(VIEWS)/pib_slice_ff.lib
 $(foreach level,$(LEVELS),$(if $(RTL_$(level)),,\
   $(error no RTL files for $(level) from designs/$(level).json)))
 
-LEVEL_ENV = DESIGN_TOP=$* LEVEL_OUT=$(B)/$* LEVEL_NETLIST=$(B)/$*/synth/$*.v \
+LEVEL_ENV = DESIGN_TOP=$* DONT_USE="$(DONT_USE_$*)" LEVEL_OUT=$(B)/$* LEVEL_NETLIST=$(B)/$*/synth/$*.v \
             LEVEL_SDC=$(SDC_$*) MACRO_LEFS="$(MACRO_LEFS_$*)" \
             MACRO_LIBS_SS="$(MACRO_LIBS_SS_$*)"
 
@@ -81,18 +88,18 @@ all: place-pib_slice abstract place-kokum_pib groute-pib_slice groute-kokum_pib 
 
 # SYNTHESIS
 $(B)/%/synth.stamp: FORCE
-	@$(call stamp,$(RTL_$*) $(SDC_$*) tools/synth.tcl $(SYNTH_LIBS_$*),$(DONT_USE) $(SYNTH_VTS) $(BLACKBOXES_$*) $(RTL_$*))
+	@$(call stamp,$(RTL_$*) $(SDC_$*) tools/synth.tcl $(SYNTH_LIBS_$*),$(DONT_USE_$*) $(SYNTH_VTS) $(BLACKBOXES_$*) $(RTL_$*))
 
 $(B)/%/synth/netlist.done: $(B)/%/synth.stamp
 	mkdir -p $(B)/$*/synth
 	$(call run,DESIGN_TOP=$* SYNTH_OUT=$(B)/$*/synth SYNTH_RTL="$(RTL_$*)" SYNTH_SDC=$(SDC_$*) \
 	  SYNTH_SDC_DIR=/opt/signoff SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_RESETS="$(RESETS)" \
-	  SYNTH_BLOCK_LIBS="$(SYNTH_LIBS_$*)" SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_RUN),synth)
+	  SYNTH_BLOCK_LIBS="$(SYNTH_LIBS_$*)" SYNTH_DONT_USE="$(DONT_USE_$*)" $(SYNTH_RUN),synth)
 	touch $@
 
 # FLOORPLAN
 $(B)/%/floorplan.stamp: FORCE $(B)/%/synth/netlist.done
-	@$(call stamp,$(B)/$*/synth/$*.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),)
+	@$(call stamp,$(B)/$*/synth/$*.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(DONT_USE_$*))
 
 $(B)/%/floorplan.odb: $(B)/%/floorplan.stamp
 	$(call run,$(LEVEL_ENV) $(PNR_RUN) flow/floorplan.tcl,floorplan)

@@ -22,6 +22,10 @@ set summary {}
 # FROZEN STATE
 # Standard cells by name with master, place and orientation, taps, fillers
 # and macros aside.
+proc cell_entry {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
 proc standard_cells {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -29,7 +33,7 @@ proc standard_cells {} {
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       continue
     }
-    dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [cell_entry $inst]
   }
   return $cells
 }
@@ -159,24 +163,95 @@ global_route -start_incremental
 # BANNED CELLS
 # The kit update bans these classes in every threshold. Each banned instance
 # is rebuilt from allowed cells of its own threshold, where a name with @
-# stands for a net inside the replacement.
+# stands for a net inside the replacement. A majority cell or full adder
+# often stands in a carry chain, so its latest input (late) takes the one
+# gate nearest the output, and the other two (early, other) feed the gates
+# that work beside it.
 set banned_pattern {^(FAx1|HAxp5|MAJIxp5|MAJx2|MAJx3|XOR2xp5|XNOR2xp5)_ASAP7_75t_(R|L|SL)$}
 set replacements {
   XOR2xp5  {{XOR2x1 {A A B B Y Y}}}
   XNOR2xp5 {{XNOR2x1 {A A B B Y Y}}}
-  MAJx2    {{AO222x2 {A1 A A2 B B1 B B2 C C1 A C2 C Y Y}}}
-  MAJx3    {{AO222x2 {A1 A A2 B B1 B B2 C C1 A C2 C Y Y}}}
-  MAJIxp5  {{AO222x2 {A1 A A2 B B1 B B2 C C1 A C2 C Y @majority}} {INVx1 {A @majority Y Y}}}
+  MAJx2    {{AND2x2 {A early B other Y @both}} {OR2x2 {A early B other Y @either}}
+            {AO21x2 {A1 late A2 @either B @both Y Y}}}
+  MAJx3    {{AND2x2 {A early B other Y @both}} {OR2x2 {A early B other Y @either}}
+            {AO21x2 {A1 late A2 @either B @both Y Y}}}
+  MAJIxp5  {{AND2x2 {A early B other Y @both}} {OR2x2 {A early B other Y @either}}
+            {AOI21x1 {A1 late A2 @either B @both Y Y}}}
   HAxp5    {{NAND2x1 {A A B B Y CON}} {XNOR2x1 {A A B B Y SN}}}
-  FAx1     {{AO222x2 {A1 A A2 B B1 B B2 CI C1 A C2 CI Y @majority}} {INVx1 {A @majority Y CON}}
-            {XOR2x1 {A A B B Y @half}} {XNOR2x1 {A @half B CI Y SN}}}
+  FAx1     {{XOR2x1 {A early B other Y @half}} {XNOR2x1 {A @half B late Y SN}}
+            {AOI22x1 {A1 early A2 other B1 @half B2 late Y CON}}}
+}
+set symmetric_inputs {MAJx2 {A B C} MAJx3 {A B C} MAJIxp5 {A B C} FAx1 {A B CI}}
+
+# An input's setup slack on the new parasitics, with an unconstrained pin
+# taken as the earliest.
+proc input_slack {pin} {
+  set slack [get_property [get_pins $pin] slack_max]
+  expr {[string is double -strict $slack] ? $slack : 1e30}
+}
+
+# A net is loaded when something besides its driver reads it.
+proc loaded {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set readers [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr readers
+    }
+  }
+  expr {$readers > 0}
+}
+
+# The parts that drive a loaded output of the old cell, and the parts that
+# feed those.
+proc needed_parts {parts nets} {
+  set needed {}
+  foreach part $parts {
+    set output [dict get [lindex $part 1] Y]
+    if {[string index $output 0] ne "@" && [dict exists $nets $output] && [loaded [dict get $nets $output]]} {
+      lappend needed $part
+    }
+  }
+  foreach part $parts {
+    set output [dict get [lindex $part 1] Y]
+    if {[string index $output 0] ne "@" || $part in $needed} {
+      continue
+    }
+    foreach user $needed {
+      if {$output in [dict values [lindex $user 1]]} {
+        set needed [linsert $needed 0 $part]
+        break
+      }
+    }
+  }
+  return $needed
 }
 
 set db [ord::get_db]
 set banned [lmap inst [$block getInsts] {
   expr {[regexp $banned_pattern [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
+# Every input is ranked before the first cell is rebuilt, while the whole
+# layout still has its parasitics.
+set roles [dict create]
+foreach inst $banned {
+  regexp $banned_pattern [[$inst getMaster] getName] -> class vt
+  if {![dict exists $symmetric_inputs $class]} {
+    continue
+  }
+  set name [$inst getName]
+  set by_slack [lsort -real -index 1 [lmap pin [dict get $symmetric_inputs $class] {
+    list $pin [input_slack $name/$pin]
+  }]]
+  foreach role {late early other} entry $by_slack {
+    dict set roles $name $role [lindex $entry 0]
+  }
+}
+
 set replaced {}
+set rebuilt_at [dict create]
 foreach inst $banned {
   regexp $banned_pattern [[$inst getMaster] getName] -> class vt
   set name [$inst getName]
@@ -185,12 +260,18 @@ foreach inst $banned {
   foreach iterm [$inst getITerms] {
     dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
   }
+  if {[dict exists $roles $name]} {
+    dict for {role pin} [dict get $roles $name] {
+      dict set nets $role [dict get $nets $pin]
+    }
+  }
   set parts [dict get $replacements $class]
   if {[llength $parts] == 1 && [lindex $parts 0 1] eq {A A B B Y Y}} {
     $inst swapMaster [$db findMaster [lindex $parts 0 0]_ASAP7_75t_$vt]
     lappend replaced "$name $class resized"
     continue
   }
+  set parts [needed_parts $parts $nets]
   foreach iterm [$inst getITerms] {
     $iterm disconnect
   }
@@ -214,9 +295,10 @@ foreach inst $banned {
     }
     $new setLocation {*}$location
     $new setPlacementStatus PLACED
+    dict set rebuilt_at ${name}_eco$index $location
     incr index
   }
-  lappend replaced "$name $class [llength $parts] cells"
+  lappend replaced "$name $class [llength $parts] cells [join [lmap part $parts {lindex $part 0}] { }]"
 }
 if {[llength $banned]} {
   global_connect
@@ -226,153 +308,179 @@ set out [open $report_dir/eco_banned.txt w]
 puts $out [join $replaced "\n"]
 close $out
 
+# LEGALIZE AND ROUTE
+# Every cell that the step before left as it was is locked while the placer
+# legalizes the new and resized ones. A net loses its wires where its pins
+# changed or one of its cells was added, resized or moved, the router routes
+# those nets alone, and the kit's rules extract the whole layout again.
+proc route_changes {before_cells before_pins tag} {
+  global block report_dir out_dir route_options antenna_margin kit_rules summary
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]
+        || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set reroute [dict create]
+  dict for {name entry} [standard_cells] {
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $entry} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+      dict set reroute $name 1
+    }
+  }
+  foreach name [dict keys $reroute] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  lappend summary "nets_rerouted_$tag [dict size $reroute]"
+  global_route -end_incremental
+
+  # The router can stop on a pin that has lost its access points, also on a
+  # net that the ECO did not touch. That pin's nets lose their wires as well
+  # and the route is run once more.
+  set route_try 1
+  while {[catch {tee -variable drt_messages [list detailed_route -output_drc $report_dir/eco_drc.rpt \
+      -verbose 1 {*}$route_options]} message]} {
+    if {![info exists drt_messages]} {
+      set drt_messages ""
+    }
+    set text "$message\n$drt_messages"
+    set stuck [regexp -all -inline {No access point for (\S+[^.\s])} $text]
+    if {$route_try > 1 || ![string match *DRT-1231* $text] || ![llength $stuck]} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {match pin} $stuck {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    incr route_try
+  }
+  lappend summary "route_tries_$tag $route_try"
+
+  # Rerouted long nets can break the antenna rules again.
+  set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
+  for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    repair_antennas -ratio_margin $antenna_margin
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$route_options
+    set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
+  }
+  set drc_count 0
+  if {[file exists $report_dir/eco_drc.rpt]} {
+    set in [open $report_dir/eco_drc.rpt]
+    foreach line [split [read $in] "\n"] {
+      if {[string match "*violation type:*" $line]} {
+        incr drc_count
+      }
+    }
+    close $in
+  }
+  lappend summary "drc_count_$tag $drc_count" "antenna_violations_$tag $antennas"
+
+  extract_parasitics -ext_model_file $kit_rules
+  write_spef $out_dir/${tag}.spef
+  read_spef $out_dir/${tag}.spef
+}
+
+# FIRST PASS
+# The rebuilt cells are legalized and routed before any repair, because
+# their nets have no parasitics until then and timing would read them as
+# ideal wires.
+route_changes $start_cells $start_pins rebuilt
+lappend summary {*}[slack_lines rebuilt]
+
 # REPAIR ON THE NEW PARASITICS
 # Each repair runs only where the new kit breaks its target, because the
 # repairs also pad what still passes and would change cells for nothing.
-# Setup repair swaps no pins, which also keeps it from rebuilding logic, so
-# the netlist differs from the frozen one by sizes and buffers alone.
+# Setup repair swaps no pins, which also keeps it from rebuilding logic.
 set scenes {ss ff shift_ss shift_ff}
 proc electrical_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 set violations [electrical_violations]
 lappend summary "electrical_violations_before $violations"
-if {$violations} {
-  repair_design
-}
+
 # The top's setup margin covers the slice views at the boundary: flat timing
 # of the frozen release read its worst boundary path 37.4 ps worse than the
 # top timed through the views, and the ECO release missed by 16.4 ps flat
 # where the views read +4.6 ps.
 set setup_margin [dict get {pib_slice 0 kokum_pib 40} $level]
 set worst_setup [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -corner $scene}]]
-lappend summary [format "repair_setup %d" [expr {$worst_setup < $setup_margin}]]
-if {$worst_setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-}
-
-# Every cell that the frozen layout has as it is, placed and of the same
-# size, is locked from hold repair on, so that hold repair only adds cells
-# and the placer moves only new and resized ones. They are placed again
-# after legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]
-      || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-
 set worst_hold [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -min -corner $scene}]]
-lappend summary [format "repair_hold %d" [expr {$worst_hold < $hold_margin}]]
-if {$worst_hold < $hold_margin} {
-  if {[llength $hold_cells]} {
-    unset_dont_use $hold_cells
-  }
-  set hold_options {}
-  if {[info exists hold_takes_setup] && $hold_takes_setup} {
-    lappend hold_options -allow_setup_violations
-  }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
-  if {[llength $hold_cells]} {
-    set_dont_use $hold_cells
-  }
-}
+set repair_setup [expr {$worst_setup < $setup_margin}]
+set repair_hold [expr {$worst_hold < $hold_margin}]
+lappend summary "repair_setup $repair_setup" "repair_hold $repair_hold"
 
-# LEGALIZATION
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+if {$violations || $repair_setup || $repair_hold} {
+  set before_cells [standard_cells]
+  set before_pins [net_pins]
+  global_route -start_incremental
+  if {$violations} {
+    repair_design
+  }
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  }
 
-# WIRES TO REDO
-# A net loses its wires where its pins changed or one of its cells was
-# added, resized or moved.
-set end_cells [standard_cells]
-set touched {}
-dict for {name entry} $end_cells {
-  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $entry} {
-    lappend touched $name
-  }
-}
-set reroute [dict create]
-foreach name $touched {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set reroute [$net getName] 1
-    }
-  }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
-    dict set reroute $name 1
-  }
-}
-foreach name [dict keys $reroute] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-lappend summary "nets_rerouted [dict size $reroute]"
-
-# INCREMENTAL ROUTE
-global_route -end_incremental
-
-# The router can stop on a pin that has lost its access points, also on a
-# net that the ECO did not touch. That pin's nets lose their wires as well
-# and the route is run once more.
-set route_try 1
-while {[catch {tee -variable drt_messages [list detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -verbose 1 {*}$route_options]} message]} {
-  if {![info exists drt_messages]} {
-    set drt_messages ""
-  }
-  set text "$message\n$drt_messages"
-  set stuck [regexp -all -inline {No access point for (\S+[^.\s])} $text]
-  if {$route_try > 1 || ![string match *DRT-1231* $text] || ![llength $stuck]} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {match pin} $stuck {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
+  # Every frozen cell that is still as it was is locked from hold repair
+  # on, so that hold repair only adds cells.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]
+        || [dict get $start_cells $name] ne [cell_entry $inst]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  if {$repair_hold} {
+    if {[llength $hold_cells]} {
+      unset_dont_use $hold_cells
+    }
+    set hold_options {}
+    if {[info exists hold_takes_setup] && $hold_takes_setup} {
+      lappend hold_options -allow_setup_violations
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_options
+    if {[llength $hold_cells]} {
+      set_dont_use $hold_cells
     }
   }
-  incr route_try
-}
-lappend summary "route_tries $route_try"
-
-# ANTENNAS
-# Rerouted long nets can break the antenna rules again.
-set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-  repair_antennas -ratio_margin $antenna_margin
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$route_options
-  set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
-}
-set drc_count 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set in [open $report_dir/eco_drc.rpt]
-  foreach line [split [read $in] "\n"] {
-    if {[string match "*violation type:*" $line]} {
-      incr drc_count
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  close $in
+  route_changes $before_cells $before_pins repaired
 }
-lappend summary "drc_count $drc_count" "antenna_violations $antennas"
 
 # FILLER CELLS
 filler_placement $fill_cells
@@ -405,15 +513,19 @@ lappend summary "electrical_violations_after [electrical_violations]"
 # CHANGES
 # Each standard cell of the frozen layout is unchanged, resized, moved or
 # removed, and each new one is added. A cell that is resized and moved
-# counts once, as resized.
+# counts twice, as sign-off counts it.
 set end_cells [standard_cells]
 set changes [dict create added {} removed {} resized {} moved {}]
 dict for {name entry} $start_cells {
   if {![dict exists $end_cells $name]} {
     dict lappend changes removed $name
-  } elseif {[lindex [dict get $end_cells $name] 0] ne [lindex $entry 0]} {
+    continue
+  }
+  set end_entry [dict get $end_cells $name]
+  if {[lindex $end_entry 0] ne [lindex $entry 0]} {
     dict lappend changes resized $name
-  } elseif {[dict get $end_cells $name] ne $entry} {
+  }
+  if {[lrange $end_entry 1 end] ne [lrange $entry 1 end]} {
     dict lappend changes moved $name
   }
 }
@@ -430,6 +542,33 @@ foreach kind {added removed resized moved} {
 }
 set share [expr {double($changed) / [dict size $start_cells]}]
 lappend summary [format "changed_share %.4f" $share]
+
+# WHERE THE REBUILT CELLS LANDED
+# Distance from the banned cell's place after legalization, and the frozen
+# cells that moved within 5 um of one.
+set dbu [$block getDbUnitsPerMicron]
+set distances {}
+dict for {name location} $rebuilt_at {
+  lassign [[$block findInst $name] getLocation] x y
+  lappend distances [expr {(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / double($dbu)}]
+}
+if {[llength $distances]} {
+  lappend summary [format "rebuilt_cells %d" [llength $distances]]
+  lappend summary [format "rebuilt_displacement_max_um %.2f" [tcl::mathfunc::max {*}$distances]]
+  lappend summary [format "rebuilt_displacement_mean_um %.2f" \
+    [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]]
+}
+set near 0
+foreach name [dict get $changes moved] {
+  lassign [[$block findInst $name] getLocation] x y
+  dict for {rebuilt location} $rebuilt_at {
+    if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) <= 5 * $dbu} {
+      incr near
+      break
+    }
+  }
+}
+lappend summary "moved_near_rebuilt $near"
 
 # WHAT REPAIR DID, AND WHERE
 # A cell belongs to the unit of its name's first level. A cell that repair

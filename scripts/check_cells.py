@@ -6,14 +6,16 @@ import sys
 from collections import Counter
 
 SLVT_LIMIT_PCT = 25
-COST_LIMIT_PCT = 4
+COST_LIMIT_PCT = 6
 
 # BANNED CLASSES
-# Changed instances per banned instance when the kit update replaces it.
+# Changed instances per banned instance as the ECO rebuilds it: the removed
+# cell and the cells that replace it with every output loaded, or one for a
+# cell that is only resized.
 BANNED = (
-    ("FA*", 3, lambda base: base.startswith("FA")),
-    ("HA*", 2, lambda base: base.startswith("HA")),
-    ("MAJ*", 2, lambda base: base.startswith("MAJ")),
+    ("FA*", 4, lambda base: base.startswith("FA")),
+    ("HA*", 3, lambda base: base.startswith("HA")),
+    ("MAJ*", 4, lambda base: base.startswith("MAJ")),
     ("XOR2xp5", 1, lambda base: base == "XOR2xp5"),
     ("XNOR2xp5", 1, lambda base: base == "XNOR2xp5"),
 )
@@ -263,6 +265,7 @@ def check(path, top, macros, eco_banned=False):
     # CLASSIFY
     by_vt = Counter()
     banned = Counter()
+    banned_vt = {}
     banned_examples = {}
     eco = Counter()
     eco_examples = {}
@@ -282,6 +285,7 @@ def check(path, top, macros, eco_banned=False):
             for label, _, rule in BANNED:
                 if rule(match.group("base")):
                     banned[label] += count
+                    banned_vt.setdefault(label, Counter())[match.group("vt")] += count
                     banned_examples.setdefault(label, []).extend(examples[cell])
             if match.group("base") in ECO_BANNED:
                 eco[cell] += count
@@ -304,9 +308,11 @@ def check(path, top, macros, eco_banned=False):
     for label, weight, _ in BANNED:
         line = f"  banned {label:<10} {banned[label]:7d}   x{weight}"
         if banned[label]:
+            by_class_vt = banned_vt[label]
+            line += "   " + ", ".join(f"{vt} {by_class_vt[vt]}" for vt in VT_NAMES if by_class_vt[vt])
             line += "   " + " ".join(banned_examples[label][:3])
         print(line)
-    print(f"  replacement cost  {cost:7d}   {percent(cost, cells)} of cells, limit {COST_LIMIT_PCT}%")
+    print(f"  ECO projection    {cost:7d}   {percent(cost, cells)} of cells, limit {COST_LIMIT_PCT}%")
     if eco_banned:
         print(f"  kit update bans   {sum(eco.values()):7d}   " + ", ".join(ECO_BANNED) + " in L, R and SL")
         for cell in sorted(eco):
@@ -317,7 +323,7 @@ def check(path, top, macros, eco_banned=False):
     if slvt * 100 > SLVT_LIMIT_PCT * cells:
         faults.append(f"SLVT share {percent(slvt, cells)} above {SLVT_LIMIT_PCT}%")
     if cost * 100 > COST_LIMIT_PCT * cells:
-        faults.append(f"replacement cost {percent(cost, cells)} above {COST_LIMIT_PCT}%")
+        faults.append(f"projected ECO share {percent(cost, cells)} above {COST_LIMIT_PCT}%")
     if eco_banned and eco:
         total = sum(eco.values())
         faults.append(f"{total} instance{'s' if total > 1 else ''} of cells that the kit update bans")
@@ -326,7 +332,7 @@ def check(path, top, macros, eco_banned=False):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="SLVT share and kit-update replacement cost of structural netlists",
+        description="SLVT share and projected kit-update ECO share of structural netlists",
         epilog="Exits 1 when a limit is exceeded and 2 when a netlist cannot be read completely.")
     parser.add_argument("netlists", nargs="+", metavar="NETLIST")
     parser.add_argument("--top", help="module to count, by default the one that nothing instantiates")

@@ -22,7 +22,7 @@ ECO_GDS_BLOCKS_pib_slice :=
 ECO_GDS_BLOCKS_kokum_pib := $(B)/pib_slice_eco/final.gds
 ECO_GDS_LEFS = $(ECO_KIT_LEF) $(filter-out %/asap7_tech_1x_201209.lef,$(GDS_KIT_LEFS)) $(ECO_LEFS_$*)
 
-ECO_ENV = $(CORNER_ENV) LEVEL_OUT=$(B)/$*_eco ECO_START=$(B)/$* KIT_DIR=$(KIT_DIR) \
+ECO_ENV = $(CORNER_ENV) DONT_USE="$(ECO_DONT_USE)" LEVEL_OUT=$(B)/$*_eco ECO_START=$(B)/$* KIT_DIR=$(KIT_DIR) \
           MACRO_LEFS="$(ECO_LEFS_$*)" MACRO_LIBS_SS="$(ECO_LIBS_SS_$*)" \
           MACRO_LIBS_TT="$(ECO_LIBS_TT_$*)" MACRO_LIBS_FF="$(ECO_LIBS_FF_$*)"
 ECO_SOURCES = flow/eco.tcl flow/merge_gds.py scripts/eco_flow.mk $(CORNER_FLOW) $(ECO_KIT_FILES) \
@@ -32,7 +32,7 @@ ECO_SOURCES = flow/eco.tcl flow/merge_gds.py scripts/eco_flow.mk $(CORNER_FLOW) 
 # Static pattern rules, so that the frozen flow's rules for $(B)/%/final.gds
 # never take these targets.
 $(ECO_LEVELS:%=$(B)/%_eco/eco.stamp): $(B)/%_eco/eco.stamp: FORCE $(B)/%/final.gds $(ECO_KIT_FILES)
-	@$(call stamp,$(B)/$*/final.odb $(ECO_SOURCES) $(GDS_KIT_CELLS),$(KIT_DIR))
+	@$(call stamp,$(B)/$*/final.odb $(ECO_SOURCES) $(GDS_KIT_CELLS),$(KIT_DIR) $(ECO_DONT_USE))
 
 $(B)/kokum_pib_eco/eco.stamp: $(ECO_VIEWS)/done
 

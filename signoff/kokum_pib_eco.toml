@@ -36,14 +36,16 @@ role = "fast"
 rcx = "$kit/rcx_patterns.rules"
 
 # FROZEN LAYOUT
-# The ECO sizes cells and adds buffers, which the logic kind allows, and
-# moves only what it adds or resizes. Placement is left out, since
-# legalizing a resized cell moves it. The table has no key for the macros'
+# The ECO rebuilds the level's majority cells from other gates, which
+# changes the gate structure, so logic is left out. The function rests on
+# the equivalence checks of the ECO netlist and on the scan shift through
+# every chain of the ECO netlists. Placement is left out, since legalizing a
+# rebuilt or resized cell moves it. The table has no key for the macros'
 # places or the supply grid, which the ECO stage compares with the frozen
 # layout itself.
 [frozen]
 start = "build/kokum_pib/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # ECO GOALS
 # At most 8% of the frozen standard cells may be added, removed, resized or

@@ -1,9 +1,10 @@
-# The width is held by the strip at the top, so the height follows from the
-# area: a deeper posting buffer makes every slice taller, not wider.
+# The height was derived from the synthesized area up to release 1.0 and is
+# now held at that release's rows, since the top's die area is frozen around
+# the slice and a new netlist must not move its outline.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site_width 0.054
 set row_height 0.270
+set core_height [expr {$core_rows * $row_height}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -17,18 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One tap every tap_distance along each row, and two end caps.
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set grown_area [expr {$cell_area * (1.0 + $placement_growth)}]
-set height [expr {($grown_area + $macro_area) / ($target_utilization * $core_width)}]
-set taps_per_row [expr {ceil($core_width / $tap_distance) + 2}]
-set tap_total [expr {$height / $row_height * $taps_per_row * $tap_area}]
-set height [expr {($grown_area + $macro_area + $tap_total) / ($target_utilization * $core_width)}]
-set height [expr {max($height, $min_core_height)}]
-set core_height [expr {ceil($height / $row_height) * $row_height}]
-
-puts [format "outline: cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_total]
+puts [format "outline: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "outline: %.3f x %.3f um" $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \

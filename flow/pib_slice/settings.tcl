@@ -1,8 +1,7 @@
 # FLOORPLAN
 set core_width        121.014   ;# 2241 sites, eight slices and their gaps fill the strip
-set min_core_height   134.0     ;# tallest macro column, and room above it for the east pins
+set core_rows         549       ;# 148.23 um, frozen with the top's die area
 set target_utilization 0.53
-set placement_growth  0.010     ;# share of cell area that repair adds at placement
 set west_channel      32.0      ;# logic between the two bucket-table columns
 set macro_halo        1.0
 set pin_side_keepout  1.5       ;# extra room in front of the SRAM pin edges

@@ -17,5 +17,5 @@ module check_edge (a, b, y, z);
   FAx1_ASAP7_75t_SL u_full (.A(b[0]), .B(b[1]), .CI(b[2]), .SN(z[0]), .CON());
   XOR2xp5_ASAP7_75t_R u_parity (.A(b[0]), .B(b[1]), .Y(z[1]));
   INVx1_ASAP7_75t_R u_inv0 (.A(b[2]), .Y());
-  INVx1_ASAP7_75t_R u_inv1 (.A(b[2]), .Y());
+  XNOR2xp5_ASAP7_75t_R u_even (.A(b[0]), .B(b[2]), .Y());
 endmodule
