@@ -394,6 +394,7 @@ include scripts/plan/plan.mk
 include scripts/eco_flow.mk
 include scripts/release.mk
 include scripts/handoff.mk
+include scripts/boundary.mk
 
 # FLAT TIMING
 # Both levels are timed together, one corner and mode a session: the top's

@@ -356,8 +356,15 @@ model:
 - It sets no driving cell, because the model would count it into every arc.
 - ``test_mode`` and ``scan_en`` stay free. Case analysis would drop their arcs, and
   the top could then not time ``scan_en`` into the slices in ``shift``.
-- It sets no uncertainty or derate. The model leaves them out, and the top applies
-  its own. The slice's 10% derate on the SRAMs is not needed in the views,
+- It sets no uncertainty, which the top applies to the model itself.
+- It sets the slice's 5% cell and net derates. The model writes them into its
+  setup and hold checks only, whose insides (the slice's clock latency and the
+  data path to the first register) the top cannot derate, and leaves its delay
+  arcs without them, so that the top derates those once. Without them the views
+  read every input path better than flat timing by 5% of that latency and
+  delay: 20.5 ps on the worst boundary setup path at SS and up to 37 ps on the
+  ring inputs (run record "Slice views at the boundary").
+- The slice's 10% derate on the SRAMs is not needed in the views,
   because no slice port reaches an SRAM pin or is reached from one. A query by
   hand on the final slice of commit ``c80ef87`` (SS, ``func`` constraints, its
   extracted parasitics) found no path from an input to an SRAM input and none

@@ -8,7 +8,7 @@ read_db $out_dir/$stage.odb
 
 # CONSTRAINTS OF THE VIEWS
 # They set no driving cell, which the model would count into every arc, and
-# no uncertainty or derate, which the top applies to the model itself.
+# no uncertainty, which the top applies to the model itself.
 read_sdc $::env(VIEWS_SDC)
 source $platform/setRC.tcl
 run_hook after_constraints

@@ -253,20 +253,26 @@ proc boundary_options {link direction pins} {
   }
 }
 
-proc worst_path_slack {options path_delay} {
-  set worst ""
+# The worst path as slack, startpoint and endpoint, or an empty list. Each
+# path end is read in the loop, since the next search frees it.
+proc worst_path {options path_delay} {
+  set worst {}
   foreach path_end [find_timing_paths {*}$options -path_delay $path_delay] {
     set slack [sta::time_sta_ui [$path_end slack]]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+    if {[llength $worst] == 0 || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
     }
   }
   return $worst
 }
 
 # BOUNDARY AND INTERNAL PATHS
-# Internal paths start and end on cells of one slice.
+# Internal paths start and end on cells of one slice. The flat and views
+# sessions also keep the worst paths through each slice pin, for the table
+# that sets the two side by side.
 set rows {}
+set pin_paths {}
 foreach {interface direction patterns modes} $interfaces {
   if {$mode ni $modes} {
     continue
@@ -281,12 +287,25 @@ foreach {interface direction patterns modes} $interfaces {
       error "flat timing: no $interface pins on $instance"
     }
     set options [boundary_options $link $direction $pins]
-    set setup [worst_path_slack $options max]
-    set hold [worst_path_slack $options min]
+    set setup [lindex [worst_path $options max] 0]
+    set hold [lindex [worst_path $options min] 0]
     if {$setup eq "" || $hold eq ""} {
       error "flat timing: no setup or hold path at the $interface pins of $instance ($link $case)"
     }
     lappend rows [list $instance $interface $setup $hold]
+
+    if {$link eq "slice"} {
+      continue
+    }
+    foreach pin $pins {
+      set options [boundary_options $link $direction $pin]
+      foreach {check path_delay} {setup max hold min} {
+        set path [worst_path $options $path_delay]
+        if {[llength $path] > 0} {
+          lappend pin_paths [list [get_full_name $pin] $interface $check {*}$path]
+        }
+      }
+    }
   }
 }
 
@@ -294,8 +313,8 @@ if {$link ne "views"} {
   foreach instance $instances {
     set cells [get_cells [expr {$link eq "slice" ? "*" : "$instance/*"}]]
     set options [list -from $cells -to $cells]
-    set setup [worst_path_slack $options max]
-    set hold [worst_path_slack $options min]
+    set setup [lindex [worst_path $options max] 0]
+    set hold [lindex [worst_path $options min] 0]
     if {$setup eq "" || $hold eq ""} {
       error "flat timing: no internal setup or hold path in $instance ($link $case)"
     }
@@ -308,6 +327,15 @@ foreach row $rows {
   puts $out [format "%-10s %-10s %10.1f %10.1f" {*}$row]
 }
 close $out
+
+if {$link ne "slice"} {
+  set out [open $report_dir/${link}_${case}_boundary_paths.txt w]
+  foreach path $pin_paths {
+    puts $out [format "%-30s %-10s %-5s %10.1f %s %s" {*}$path]
+  }
+  close $out
+}
+
 if {$link ne "flat"} {
   exit
 }

@@ -15,7 +15,8 @@ RELEASE_CELL_MACROS := fakeram_256x64 fakeram7_256x32 fakeram_256x128 pib_slice
 
 # Cells, the kit update's banned cells and the SLVT share of each final netlist;
 # every chain shifted through the final netlists, whose chains the clock tree
-# stage reordered and the ECO keeps; the IR share; flat timing.
+# stage reordered and the ECO keeps; the IR share; flat timing with the table
+# of boundary paths through the views and flat.
 $(RELEASES:%=check-release-%): check-release-%:
 	@failed=; \
 	  for level in $(OWN_LEVELS); do \
@@ -27,7 +28,7 @@ $(RELEASES:%=check-release-%): check-release-%:
 	  $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) release-scan-kokum_pib RELEASE=$* || failed="$$failed scan-kokum_pib"; \
 	  $(PYTHON) scripts/check_ir_share.py --slice $(call release_signoff,pib_slice,$*)/report.json \
 	    --top $(call release_signoff,kokum_pib,$*)/report.json || failed="$$failed ir-share"; \
-	  $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) flat-timing $(RELEASE_FLAT_$*) || failed="$$failed flat-timing"; \
+	  $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) boundary-table $(RELEASE_FLAT_$*) || failed="$$failed flat-timing"; \
 	  if [ "$*" = eco ]; then \
 	    for level in $(OWN_LEVELS); do \
 	      $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) check-frozen-$$level \
