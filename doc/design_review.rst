@@ -1,15 +1,18 @@
 Kokum-PIB design review
 =======================
 
-The plan was reviewed five times against the requirements by readers who had
+The plan was reviewed six times against the requirements by readers who had
 no part in writing it. Each worked concrete cases through it and reported only
 faults it could show. The findings below are fixed in the plan (Kokum-PIB plan)
 and the interface note (Kokum-PIB interface), or say why not. R1 to R11 come
 from the first review, S1 to S6 from the second, T1 to T4 from the third,
 which read the move of the hash and the ring node's seed words into two wide
 gaps between slices, U1 to U5 from the fourth, which read the top's new
-power grid, and V1 to V10 from the fifth, which read the kit-update ECO. The last column names the test or run that covers each
-finding, and its state on the commit named in the README.
+power grid, V1 to V10 from the fifth, which read the kit-update ECO, and W1
+to W5 from the sixth, which read release 1.1: the frozen release on the kit
+as it stood before the update and an ECO that rebuilds its banned cells. The
+last column names the test or run that covers each finding, and its state on
+the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -68,12 +71,12 @@ finding, and its state on the commit named in the README.
    * - R10
      - About 2,900 XOR and XNOR cells at the top; with xp5 drives, replacing them would exceed the ECO's 8% before any repair.
      - medium
-     - The platform's don't-use list with the xp5 XOR, XNOR, HA and MAJ held barred; no adder map; see S6 for the usable banned classes.
+     - The platform's don't-use list bars every xp5 cell, XOR, XNOR, HA and MAJI among them; from release 1.1 the full adder and majority cells are free but for the full adder at the top (W2).
      - own cell check at every synthesis and placement (``make check-own``, in CI)
    * - R11
      - The slice outline was fixed for 8 buffer entries; at 16 the utilization becomes 55.4%.
      - medium
-     - The floorplan script derives the height from the synthesized area.
+     - The floorplan script derived the height from the synthesized area up to release 1.0; from release 1.1 the height is held (W1).
      - floorplan check in CI (``check-floorplan-pib_slice``), slice placement record
    * - S1
      - Seed words written while a chunk is open are lost: the only staging word is held while its request waits, the ring has no backpressure, and a core reset alone has no copy of the seed to take again.
@@ -103,7 +106,7 @@ finding, and its state on the commit named in the README.
    * - S6
      - A 3% cap on FAx1, MAJx2 and MAJx3 does not keep the ECO within 8%, since each full adder needs at least three cells.
      - medium
-     - A replacement cost of 3 per full adder and 2 per half adder or majority cell, at most 4% of a level, counted at every synthesis.
+     - A replacement cost of 3 per full adder and 2 per half adder or majority cell, at most 4% of a level, counted at every synthesis, up to release 1.0; release 1.1 counts the stage's own rebuild at a 6% limit (W2, W4).
      - own cell check at every synthesis and placement (``make check-own``, in CI)
    * - T1
      - The seed gap's cells take about 66% of its 1,680 um2, so at the slices' 53% the gap would have to be 14.8 um wide, over the 12 um limit, and the hash may spill back into the north channel.
@@ -200,3 +203,28 @@ finding, and its state on the commit named in the README.
      - low
      - The frozen databases are rebuilt from the frozen commit, which gave the same final DEFs byte for byte at both levels (hashes in the run record), and the hand-off's manifest names each file's hash.
      - run record Kit-update ECO
+   * - W1
+     - The slice's height follows from the synthesized area, so a netlist that takes full adders changes the slice's outline, and the top's die area, frozen around eight slices, then leaves 2.1 um2 of room at the slice and 7 um2 at the top.
+     - high
+     - The slice's core is held at release 1.0's 549 rows (121.014 x 148.23 um); the floorplan script no longer reads the area.
+     - floorplan check in CI (``check-floorplan-pib_slice``); sign-off ``size`` and the die-area goals of both frozen levels
+   * - W2
+     - A full adder rebuilt needs three cells, so the top's 1,251 full adders under the platform's list alone would cost 5,004 changes, 11% of the level, before any repair.
+     - high
+     - The cell check projects the ECO's share at every synthesis and placement by the stage's rebuild, and a level that projects over 6% bars FAx1. The top bars it (15.8% projected); the slice keeps its 75 full adders (1.9% with its 15 majority cells).
+     - own cell check (``make check-own``, in CI), its case ``check_cells_edge`` at exactly 6%
+   * - W3
+     - The top's ECO repairs to a 40 ps margin for the views' optimism at the slice boundary, but nothing holds hold at the boundary, where a view read up to 25 ps better than flat timing.
+     - medium
+     - Flat timing of the ECO release runs in the release checks at SS and FF; the views were compared with flat timing path by path (run record "Slice views at the boundary").
+     - ``make check-release-eco`` (flat timing)
+   * - W4
+     - The stage counted a cell that is both resized and moved once, where sign-off counts it twice, so its share could read under sign-off's; and a full adder counted as three changes where its rebuild makes four.
+     - medium
+     - The stage counts each kind on its own, as sign-off does, and the cell check weights a full adder or majority cell at four, a half adder at three and an xp5 XOR2 or XNOR2 at one.
+     - ECO stage summary beside sign-off's figures (run record "Release 1.1 ECO")
+   * - W5
+     - A rebuilt carry chain is slower than the banned cells it replaces, and the new kit takes more on long wires, so a frozen level with little setup slack cannot absorb both.
+     - medium
+     - Each frozen level keeps at least 20 ps of setup at SS inside the level before the ECO, and the ECO places the chain's latest input on the gate nearest the output.
+     - whole sign-off of both frozen levels (``slack``); ECO stage summaries

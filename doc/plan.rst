@@ -412,13 +412,27 @@ through the update at both levels, changing or moving at most 8% of a level's
 standard-cell instances, with macros, pins and their order, the grid and the
 outline as frozen.
 
-We plan for it from the first synthesis. The hash and compares hold about 2,900
-two-input XOR and XNOR cells at the top, so synthesis and repair keep the
-platform's don't-use list (every xp drive), bar the full-adder, half-adder and
-majority cells in every drive, and use no adder map. The frozen release
-therefore holds no banned instance, and the frozen design keeps at least 20 ps
-of setup slack at SS and the flow's 5 ps hold margin inside each level for the
-added capacitance. Spare cells (1% of each level's logic: inverters, buffers,
+The frozen release is the design closed on the kit as it stood before the
+update, so its synthesis bars only the platform's don't-use list (every xp and
+x1p drive, the scan flops and clock gates) and DFFHQx4, which has a Q output
+that no scan flop offers. Synthesis then takes full adders and majority cells
+where they pay. At every synthesis and placement our cell check counts the
+banned instances by class and Vt and projects the ECO's change share as the
+stage will rebuild them: four changes a full adder or majority cell (the cell
+removed and three added), three a half adder and one an xp5 XOR2 or XNOR2,
+which is only resized. A level that projects more than 6% bars the full adder.
+At the top, 1,251 full adders and 3 majority cells would project 15.8% of its
+31,722 synthesized cells, so the top bars FAx1 and holds 272 majority cells
+(3.2%); the slice holds 75 full adders and 15 majority cells (1.9% of 18,976).
+The 20 ps of setup that each frozen level keeps at SS inside the level covers
+the added capacitance, and the ECO repairs what the rebuilt cells cost.
+
+The slice's outline is held at release 1.0's 549 rows (121.014 x 148.23 um),
+since the top's die area is frozen around the slice and a new netlist must not
+change its height. The outline, macros, pins and their order, the grid, the
+floorplan and the spare cells are those of release 1.0.
+
+Spare cells (1% of each level's logic: inverters, buffers,
 NAND2, NOR2, AOI21, OAI21, AOI22 and OAI22, in clusters of up to four with a
 tie cell, inputs tied low, held by dont-touch) are placed after global
 placement for functional and metal-only fixes: 208 with 61 ties in the slice,
@@ -450,14 +464,35 @@ rebuilds the frozen databases, and the ECO is a stage on a copy of each:
   those of the frozen slice.
 * The top last, from its frozen routed database, timed with those views.
 
-Each stage reads the frozen database, takes the updated layer RC and extracts
-with the updated rules, and times both modes at SS and FF as sign-off does. It
-counts the banned instances (none are expected) and replaces any it finds.
-Repair then mends slew and capacitance, setup and hold on the new parasitics,
-with a 5 ps hold margin as in the frozen flow. Every unchanged cell is locked
-in place while new and resized cells are legalized. The router reroutes the
-nets whose pins changed or moved, incrementally, and the stage fills and writes
-the GDS and the hand-off files.
+Each stage reads the frozen database, takes the updated layer RC and
+extracts with the updated rules. It ranks the inputs of every full adder and
+majority cell by setup slack and rebuilds each banned instance from allowed
+cells of its own Vt, with only the outputs that have loads, and with the
+latest input on the gate nearest the output, because these cells stand in
+carry chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned cell
+     - Rebuilt as
+   * - MAJx2, MAJx3
+     - AND2x2 and OR2x2 of the two early inputs, AO21x2 with the late one
+   * - MAJIxp5
+     - the same with AOI21x1
+   * - FAx1
+     - XOR2x1 of the early inputs, XNOR2x1 with the late one for SN, AOI22x1 for CON
+   * - HAxp5
+     - NAND2x1 for CON and XNOR2x1 for SN
+   * - XOR2xp5, XNOR2xp5
+     - resized to x1
+
+The new cells are legalized into free sites next to the old one with every
+other cell locked, routed incrementally and extracted before any repair,
+since their nets have no parasitics until then. Repair then mends slew and
+capacitance, setup and hold on the new parasitics, with a 5 ps hold margin as
+in the frozen flow, and the router routes what repair changed. The stage fills
+and writes the GDS and the hand-off files.
 
 Budgets. Most of the extra capacitance sits on long wires, and the worst
 paths of the frozen release are short enough that sign-off reads little loss:
