@@ -1,60 +1,61 @@
 name,figure,value
 kokum_pib,bench_drain_cycles,4801
 kokum_pib,bench_records_per_cycle,2
-kokum_pib,cell_area_um2,7317.8
+kokum_pib,cell_area_um2,7286.59
 kokum_pib,core_area_um2,174799
 kokum_pib,die_area_um2,175043
 kokum_pib,excepted_endpoints,23160
 kokum_pib,exceptions,15
-kokum_pib,hold_slack_ns,0.008937
+kokum_pib,hold_slack_ns,-0.000882
 kokum_pib,max_delays_ns,11
 kokum_pib,period_ns,1
-kokum_pib,power_mw,442.488
-kokum_pib,setup_slack_ns,0.062221
-kokum_pib,synth_cells,33766
+kokum_pib,power_mw,17.0614
+kokum_pib,setup_slack_ns,0.013207
+kokum_pib,synth_cells,33738
 kokum_pib,timed_endpoints,60430
-kokum_pib,wire_length_um,637011
+kokum_pib,wire_length_um,626584
 kokum_pib_eco,bench_drain_cycles,4801
 kokum_pib_eco,bench_records_per_cycle,2
-kokum_pib_eco,cell_area_um2,7318.23
+kokum_pib_eco,cell_area_um2,7321.33
 kokum_pib_eco,core_area_um2,174799
 kokum_pib_eco,die_area_um2,175043
-kokum_pib_eco,eco_changed_share,0.000463423
+kokum_pib_eco,eco_changed_share,0.0214738
 kokum_pib_eco,excepted_endpoints,23160
 kokum_pib_eco,exceptions,15
-kokum_pib_eco,hold_slack_ns,0.008977
+kokum_pib_eco,hold_slack_ns,-0.000748
 kokum_pib_eco,max_delays_ns,11
 kokum_pib_eco,period_ns,1
-kokum_pib_eco,power_mw,443.257
-kokum_pib_eco,setup_slack_ns,0.048946
-kokum_pib_eco,synth_cells,33766
+kokum_pib_eco,power_mw,17.5584
+kokum_pib_eco,setup_slack_ns,0.014373
+kokum_pib_eco,synth_cells,33738
 kokum_pib_eco,timed_endpoints,60430
-kokum_pib_eco,wire_length_um,637023
+kokum_pib_eco,wire_length_um,627326
 pib_slice,bench_inserts_per_cycle,0.5
-pib_slice,cell_area_um2,4959.17
+pib_slice,cell_area_um2,4900.21
 pib_slice,core_area_um2,17937.9
 pib_slice,die_area_um2,17937.9
 pib_slice,excepted_endpoints,18474
 pib_slice,exceptions,11
-pib_slice,hold_slack_ns,0.008915
+pib_slice,hold_slack_ns,0.004258
 pib_slice,max_delays_ns,11
 pib_slice,period_ns,1
-pib_slice,power_mw,53.1122
-pib_slice,setup_slack_ns,0.153747
-pib_slice,synth_cells,19247
+pib_slice,power_mw,52.8445
+pib_slice,setup_slack_ns,0.119248
+pib_slice,synth_cells,18976
 pib_slice,timed_endpoints,46122
-pib_slice,wire_length_um,197319
+pib_slice,wire_length_um,198501
 pib_slice_eco,bench_inserts_per_cycle,0.5
-pib_slice_eco,cell_area_um2,4959.17
+pib_slice_eco,cell_area_um2,4923.39
 pib_slice_eco,core_area_um2,17937.9
 pib_slice_eco,die_area_um2,17937.9
+pib_slice_eco,eco_changed_share,0.0147993
 pib_slice_eco,excepted_endpoints,18474
 pib_slice_eco,exceptions,11
-pib_slice_eco,hold_slack_ns,0.009074
+pib_slice_eco,hold_slack_ns,0.004184
 pib_slice_eco,max_delays_ns,11
 pib_slice_eco,period_ns,1
-pib_slice_eco,power_mw,53.1445
-pib_slice_eco,setup_slack_ns,0.153348
-pib_slice_eco,synth_cells,19247
+pib_slice_eco,power_mw,52.8783
+pib_slice_eco,setup_slack_ns,0.113853
+pib_slice_eco,synth_cells,18976
 pib_slice_eco,timed_endpoints,46122
-pib_slice_eco,wire_length_um,197319
+pib_slice_eco,wire_length_um,198829
