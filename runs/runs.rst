@@ -274,6 +274,60 @@ only, so every figure that rests on them is an estimate.
      - -
      - 0
      - 86.35%
+   * - release 1.1 frozen, first views (``f67f515``)
+     - top
+     - routed
+     - +43.4
+     - 0
+     - +9.4
+     - 24
+     - 0
+     - 86.39%
+   * - release 1.1 ECO, one AO222 a majority cell (``f67f515``)
+     - top
+     - ECO
+     - -132.0
+     - not read
+     - +6.2
+     - -
+     - 0
+     - not read
+   * - release 1.1 frozen (``e8bd11a``, run ``rec_slice``)
+     - slice
+     - routed
+     - +111.3 (sign-off +119.2)
+     - 0
+     - +5.2 (sign-off +4.3)
+     - 0
+     - 0
+     - 55.17%
+   * - release 1.1 ECO (``e8bd11a``, run ``rec_slice_eco``)
+     - slice
+     - ECO
+     - +106.4 (sign-off +113.9)
+     - 0
+     - +5.1 (sign-off +4.2)
+     - -
+     - 0
+     - 55.30%
+   * - release 1.1 frozen (``e8bd11a``, run ``rec_top``)
+     - top
+     - routed
+     - +1.9 (sign-off +13.2)
+     - 0
+     - +9.5 (sign-off -0.9)
+     - 4
+     - 0
+     - 86.33%
+   * - release 1.1 ECO (``e8bd11a``, run ``rec_top_eco``)
+     - top
+     - ECO
+     - +38.9 (sign-off +14.4)
+     - 0
+     - +9.5 (sign-off -0.7)
+     - -
+     - 0
+     - not read
 
 Clean-checkout release run ``clean_93d4526``: ``make signoff`` on a fresh clone
 of commit ``93d4526`` with an empty build folder, on a new machine, started
@@ -341,6 +395,10 @@ holds the slices. The placed DEF of each level passes the early sign-off run
 - "Top clock trial: a structured trunk, judged by the hold cells": the trunk that was not adopted.
 - "Seed gap density: why the top places at 0.70": review finding T1.
 - "Kit-update ECO at both levels": the update, the ECO's timing before and after, and what it changed.
+- "Slice views at the boundary": why the views read the boundary better than flat timing, and the derates
+  that mend it.
+- "Release 1.1 ECO": the banned cells of the frozen release 1.1, their rebuild, the changed cells beside
+  sign-off's count, and the top's hold miss.
 
 ``pib_slice_placed.png`` and ``kokum_pib_placed.png`` are written by
 ``make picture-pib_slice`` and ``make picture-kokum_pib`` (``flow/picture.tcl``)

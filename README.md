@@ -24,100 +24,93 @@ the integration notes (Kokum-PIB integration notes). Runs are recorded in
 
 ## Status
 
-Release 1.0 is the frozen release and its kit-update ECO, both built and judged
-by one `make signoff` on a clean clone of commit `e139591` (run
-`clean_e139591`, 2026-12-23, 08:59 to 11:08 UTC on 8 threads; later commits
-change only documents). It is **not signed off**: the slice's ECO sign-off
-ends SIGNOFF OPEN on two rows of `signoff/pending` whose reason starts with
-'tool:', and the top's ECO sign-off ends OPEN because its levels check reads
-the slice's OPEN verdict. The kit update breaks no limit of the frozen slice,
-so the slice's ECO changes no cell and its DEF equals the frozen one byte for
-byte, which the sign-off command's frozen check refuses to compare
-("frozen.start is the final layout itself"); its change-share goal then has no
-figure. Sign-off 1.6d, tried again on 2026-12-23, stops with the same message.
-The ECO stage's own count (no cell changed) and the project's comparison of
-macros, pins, outline and supply nets stand in. Both frozen configurations end
-SIGNOFF PASS with no pending row, and every own check passes at both releases.
+Release 1.1 is the design closed on the kit as it stood before the update,
+with the full-adder and majority cells that synthesis found worth their cost,
+and a kit-update ECO that rebuilds every one of them (Kokum-PIB plan, Kit
+update ECO). It is **not signed off**. Both tops miss hold at FF by under
+1 ps on one path, which stands as pending rows in `signoff/pending`, and the
+frozen top keeps 13.2 ps of setup at SS where the plan asks for 20 ps. The
+slice's ECO, which release 1.0 could not show to sign-off, rebuilds 75 full
+adders and 15 majority cells in 1.48% of the slice, and sign-off's frozen
+check now measures it: the whole run `slice_eco11` passed every check but the
+record of figures, which were then written. The two 'tool:' rows of release
+1.0 are gone.
 
-| Step of `make signoff` | Verdict in `clean_e139591` |
-|---|---|
-| `pib_slice`, frozen | SIGNOFF PASS, 28 checks |
-| `kokum_pib`, frozen | SIGNOFF PASS, 29 checks |
-| own checks (`check-own`) | pass |
-| frozen release checks | pass |
-| `pib_slice_eco` | SIGNOFF OPEN: frozen and the change-share goal, the two tool rows; 27 checks pass |
-| `kokum_pib_eco` | SIGNOFF OPEN: levels (the slice's ECO verdict); 29 checks pass |
-| ECO release checks | pass |
+The layouts of release 1.1 come from the flow of commit `e8bd11a`, and the
+figures below from sign-off runs on them with `--record` (`rec_slice`,
+`rec_slice_eco`, `rec_top`, `rec_top_eco`; commit `832fab7` holds their
+figures) and the whole run `slice_eco11`. Those were partial runs: the top's
+IR drop, DRC, LVS, mutants and equivalence, flat timing, the IR share and
+the release checks of 1.1 have not yet been read on these layouts. A
+clean-checkout `make signoff` of commit `832fab7` (run `clean_832fab7`)
+started at 18:16 UTC and had not ended when these figures were written. CI
+(`.ci/run`) passed on a clean clone of `832fab7` in 16 min 32 s.
 
-The final DEFs were again `1264c3de...` (slice, frozen and ECO alike),
-`3f5c8ae0...` (top, frozen) and `68569277...` (top, ECO). An earlier clean run
-of commit `93d4526` (`clean_93d4526`) gave the same layouts and verdicts but
-for the ECO release checks, whose cell check read no netlist through a fault
-of the release make file, mended in `e139591`; `make handoff` built both
-releases' views from that run's build in one minute. The lock is compared in
-the project's own checkout (`signoff lock`: LOCK PASS), since a clone elsewhere
-has no lock beside it and sign-off reads lock N/A there. CI (`.ci/run`) passed
-on a clean clone of `93d4526` in 13 min 12 s; `e139591` changes only the
-release make file, which CI does not run.
+Release 1.0 stays buildable from commit `e139591`, whose clean-checkout run
+`clean_e139591` signed off both frozen levels and left both ECOs open on the
+'tool:' rows. It had barred every cell that the update bans ahead of the
+update, so its ECO had nothing to replace and sign-off could not compare the
+slice's unchanged layout with itself; release 1.1 gives the ECO its work.
 
-RTL freeze stands at commit `da12fbe`; only assertions changed since, with the
-synthesized netlists the same. The frozen release's layouts come from the
-flow of commit `2a19ed5` and are rebuilt byte for byte by later commits (final
-DEFs `1264c3de...` and `3f5c8ae0...`); the outline, macros and pins are as in
-the earlier whole runs. The ECO is a stage on copies of the frozen databases
-(run record "Kit-update ECO").
-
-Figures come from the whole sign-off runs `slice_frozen` and `top_frozen`
-(flow of commit `2a19ed5`) and `slice_eco` and `top_eco` (commit `6f60ccb`),
-and `clean_e139591` read every one of them again, equal; flat timing, the IR
-share and the cell counts are from the release checks of `clean_e139591`.
-Setup is at SS and hold at FF, by sign-off. The SRAMs have a typical timing view only, so every figure that
-rests on them is an estimate.
+Setup is at SS and hold at FF, by sign-off. The SRAMs have a typical timing
+view only, so every figure that rests on them is an estimate.
 
 | Target | Specification | Slice, frozen | Slice, ECO | Top, frozen | Top, ECO |
 |---|---|---|---|---|---|
-| Setup and hold, routed and extracted | met | +153.7 / +8.9 ps | +153.4 / +9.1 ps | +62.2 / +8.9 ps | +48.9 / +9.0 ps |
-| Flat timing, setup / hold | met | - | - | +27.0 / +9.0 ps | +23.3 / +9.0 ps |
+| Setup and hold, routed and extracted | met | +119.2 / +4.3 ps | +113.9 / +4.2 ps | +13.2 / **-0.9** ps | +14.4 / **-0.7** ps |
+| Setup kept inside a frozen level | 20 ps (plan) | +119.2 ps | - | **+13.2 ps** | - |
 | Die area | slice at most 17,940 um2, top at most 175,050 um2 | 17,937.9 um2 | 17,937.9 um2 | 175,043 um2 | 175,043 um2 |
-| Static IR drop | 1% slice, 2% top, 3% in all | 0.48% | 0.48% | 1.38%, 1.86% with the slice's | 1.41%, 1.89% with the slice's |
-| Router and DRC faults | 0 | 0 | 0 | 0 | 0 |
-| Global route overflow | 0 | 0 | - | 110, cleared by detailed routing | - |
-| Cells | about 22,000 and 16,000 planned | 24,436 routed | 24,436 | 45,315 routed | 45,315 |
-| Banned cells | 0 after the ECO | 0 | 0 | 0 | 0 |
-| Changed share | at most 8% | - | 0.00% | - | 0.05% (19 resized, 2 moved) |
-| SLVT share | at most 25% | 0.05% | 0.05% | 5.44% | 5.44% |
-| Slice utilization | 53% | 53.38% placed, 55.50% routed | same | - | - |
-| Inserts per cycle into one slice | at least 0.5 | 0.500 | 0.500 | - | - |
-| Records per cycle | at least 2.0 | - | - | 2.000 | 2.000 |
-| Drain, close to last word | at most 10,000 cycles | - | - | 7,224 | 7,224 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 28 / 20 | 28 / 20 | 27 / 18 | 27 / 18 |
-| Coverage, lines / branches | 90% | 100% / 99.4% | same | 100% / 99.3% | same |
-| Power | - | 53.1 mW | 53.1 mW | 442.5 mW (424.9 in slices) | 443.3 mW |
-| Clock latency, skew at port registers | within 5% or 30 ps of the mean | 255 ps, 10.7 ps | 259 ps, 10.9 ps | 647 ps, 34.4 ps | 659 ps, 35.5 ps |
+| Static IR drop | 1% slice, 2% top, 3% in all | not read | 0.82% | not read | not read |
+| Router and DRC faults | 0 | 0 (router) | 0 (router and DRC) | 0 (router) | 0 (router) |
+| Global route overflow | 0 | 0 | - | 4, cleared by detailed routing | - |
+| Cells | about 22,000 and 16,000 planned | 18,976 synthesized, 23,920 routed | 24,094 | 33,738 synthesized, 45,311 routed | 45,783 |
+| Banned cells | 0 after the ECO | 75 FAx1, 15 MAJx2 | 0 | 236 MAJx2 (FAx1 barred) | 0 |
+| Projected and changed share | at most 6% projected (plan), 8% changed | 1.90% projected | 1.48% (264 added, 90 removed) | 3.22% projected | 2.15% (708 added, 236 removed, 29 resized) |
+| SLVT share | at most 25% | 0.04% | 0.05% | 3.92% | 4.75% |
+| Slice utilization | 53% | 53.47% placed, 55.17% routed | 55.30% | - | - |
+| Mutants, all / control | 26 of 30, 14 of 20 | - | 28 / 20 | not read | not read |
+| Coverage, lines / branches | 90% | - | 100% / 99.4% | not read | not read |
+| Power | - | 52.8 mW | 52.9 mW | 17.1 mW of own cells | 17.6 mW of own cells |
 
-The frozen release keeps hold margins of +8.9 ps in each level at FF, on top
-of the constraints' 10 ps of hold uncertainty: the flow repairs hold to a 5 ps
-margin at both levels, and flat timing, which reads hold inside a level 4 to
-6 ps worse than the level alone, read +9.0 ps.
+The RTL is the frozen RTL of commit `da12fbe` at both releases, so the
+bench's figures stand as in release 1.0: 0.500 inserts a cycle into one slice,
+2.000 records a cycle and at most 7,224 cycles from close to the last word.
 
-The stages of both levels now read timing as sign-off does, which took the
-top's hold cells from 11,441 to 2,943 and the slice's from 5,265 to 2,076 (run
-record "Flow timing against sign-off"); the flow's worst slack agrees with
-sign-off's within 3 ps for hold and reads setup worse, and every difference
-over 10 ps has a cause in that record. A structured clock trunk at the top was
-tried and not adopted (run record "Top clock trial"). Both levels carry 1%
-spare cells (208 and 61 ties in the slice, 401 and 144 at the top). The plan's
-sizes are corrected by a table of cells by unit (Kokum-PIB plan, Levels, clocks
-and modes). The run records are in `runs/`, with the table of runs in Runs.
+The ECO ranks the inputs of each banned cell by slack and puts the latest on
+the gate nearest the output, since the majority cells stand in compare
+chains of up to 15; it legalizes, routes and extracts the rebuilt cells
+before any repair. Its own count of changed cells equals sign-off's at both
+levels (run record "Release 1.1 ECO"). The slice views now carry the
+slice's 5% derates inside their setup and hold checks; on release 1.0's
+layouts they read the 20 worst boundary paths each way within 1.5 ps of flat
+timing, where they had read up to 22.5 ps better (run record "Slice views at
+the boundary"). The top's ECO still repairs setup to a 40 ps margin.
 
 ## Open
 
-- The slice's ECO sign-off cannot judge an ECO that changes nothing (the two
-  tool rows above), and the top's ECO sign-off reads that OPEN verdict through
-  its levels check, so neither ECO configuration ends SIGNOFF PASS.
+- Both tops miss hold at FF by 0.9 ps (frozen) and 0.7 ps (ECO) on one path
+  between two clock-gated merge registers
+  (`u_merge_east2.out_word[75]` to `u_merge_final.u_buffer_b.entry2[75]`).
+  The flow reads it at +14.6 ps; sign-off reads the capture clock 15 ps later,
+  with about 8% more capacitance on that branch's clock nets. The cause of
+  that difference is not found. Via resistance was ruled out: a trial that
+  set each cut's resistance as sign-off sets it rebuilt the slice byte for
+  byte, since the flow already takes the cuts' resistance from the RC
+  settings. One attempt so far.
+- The frozen top keeps +13.2 ps of setup at SS (slice 7's posting output into
+  the merge compare), under the plan's 20 ps (review finding W5).
+- The top's power in `runs/signoff.csv` holds its own cells alone, since the
+  slices' power reaches the top's figure through the levels check of a whole
+  run, and the partial runs that recorded it had none.
+- The whole sign-off of release 1.1's tops, the release checks (flat timing,
+  the IR share, scan shift through the final netlists, the boundary table)
+  and the hand-off views of release 1.1 wait on the clean-checkout run.
+- The views' agreement with flat timing was measured on release 1.0's
+  layouts; `scan_en` in `shift` still reads 74 to 112 ps better through the
+  views, on paths with over 4.2 ns of slack (run record "Slice views at the
+  boundary").
 - The release checks are not part of CI's `make check` (they need both routed
-  releases), so the fault in the ECO release's cell check was first seen by a
-  clean-checkout run.
+  releases).
 - Five mutants of the top's draw survive and change no port in any run we
   found (Kokum-PIB verification, Not covered). A reset pulse of exactly the
   minimum is now tested (`reset_pulse`), but no port shows the core reset
@@ -125,16 +118,13 @@ and modes). The run records are in `runs/`, with the table of runs in Runs.
 - The kit gives one RC corner, so the SS, TT and FF parasitics are the same at
   both levels, in the flow and in sign-off.
 - The layout tool's extraction reads about 8% more net capacitance than
-  sign-off's, so the flow reads long-wire paths 13 to 23 ps worse; we keep the
-  margin rather than change extractors.
+  sign-off's on long signal wires, so the flow reads those paths 13 to 23 ps
+  worse; we keep the margin rather than change extractors.
 - The flow picks the port budgets' reference registers when a stage reads the
   constraints, before that stage has parasitics (5 ps at the top against
   sign-off's pick).
 - A narrower row halo in the seed gap would give its logic more room but was
   not run through DRC (run record "Seed gap density").
-- The gap between the slice views and flat timing at the boundary is 37 to 38
-  ps at SS; the top's ECO repairs setup to 40 ps for it, the frozen flow does
-  not.
 
 ## Building and testing
 
@@ -148,8 +138,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence proof of that netlist against the RTL, the floorplan
 and scan target check, the early sign-off of both levels, and the project's own
 checks (four-state reset runs, cell counts and SLVT share, scan shift through
-every chain) with each check's bad inputs. It took 13 minutes on a clean clone
-of commit `93d4526`, beside a sign-off run.
+every chain) with each check's bad inputs. It took 16 min 32 s on a clean
+clone of commit `832fab7`, beside a sign-off run.
 
 Other targets:
 
@@ -163,6 +153,7 @@ Other targets:
 | `make correlate-LEVEL` | the flow's worst endpoints beside the last sign-off run's |
 | `make cell-table` | the plan's table of cells by unit |
 | `make flat-timing` | both levels timed together from their final netlists and parasitics, every corner and mode |
+| `make boundary-table` | the 20 worst boundary paths each way, through the slice views and flat, side by side |
 | `make picture-final-kokum_pib` | the picture of the finished top |
 | `make check-own` | the project's own checks alone |
 
