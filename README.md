@@ -91,12 +91,15 @@ the boundary"). The top's ECO still repairs setup to a 40 ps margin.
 - Both tops miss hold at FF by 0.9 ps (frozen) and 0.7 ps (ECO) on one path
   between two clock-gated merge registers
   (`u_merge_east2.out_word[75]` to `u_merge_final.u_buffer_b.entry2[75]`).
-  The flow reads it at +14.6 ps; sign-off reads the capture clock 15 ps later,
-  with about 8% more capacitance on that branch's clock nets. The cause of
-  that difference is not found. Via resistance was ruled out: a trial that
-  set each cut's resistance as sign-off sets it rebuilt the slice byte for
-  byte, since the flow already takes the cuts' resistance from the RC
-  settings. One attempt so far.
+  The flow reads it at +14.6 ps; sign-off reads the capture clock 15 ps later.
+  The layout tool's own extraction, which every stage times with, reads that
+  branch's clock nets lighter than sign-off's extraction, though it reads
+  more capacitance overall: by net, sign-off's clock-net capacitance is 0.55
+  to 1.16 times the flow's, 0.92 in all, and 0.93 on other nets (final top,
+  FF). Via resistance was ruled out: a trial that set each cut's resistance
+  as sign-off sets it rebuilt the slice byte for byte. One attempt so far;
+  the next is a hold repair on the routed top that reads parasitics extracted
+  as sign-off extracts them.
 - The frozen top keeps +13.2 ps of setup at SS (slice 7's posting output into
   the merge compare), under the plan's 20 ps (review finding W5).
 - The top's power in `runs/signoff.csv` holds its own cells alone, since the
