@@ -96,7 +96,11 @@ the boundary"). The top's ECO still repairs setup to a 40 ps margin.
   branch's clock nets lighter than sign-off's extraction, though it reads
   more capacitance overall: by net, sign-off's clock-net capacitance is 0.55
   to 1.16 times the flow's, 0.92 in all, and 0.93 on other nets (final top,
-  FF). Via resistance was ruled out: a trial that set each cut's resistance
+  FF). Read with sign-off's own parasitics, the flow's timer gives the same
+  miss (-0.83 ps), which confirms the cause; its hold repair then inserted
+  nothing, because that reading also shows setup misses that the flow's
+  timer and sign-off's do not share (-35.5 ps against sign-off's +13.2 ps),
+  not yet explained. Via resistance was ruled out: a trial that set each cut's resistance
   as sign-off sets it rebuilt the slice byte for byte. One attempt so far;
   the next is a hold repair on the routed top that reads parasitics extracted
   as sign-off extracts them.
