@@ -70,6 +70,19 @@ release checks write it for both releases, and it refuses a missing or
 unparsed report and one with no path of a check (``check-case-boundary``, in
 CI).
 
+Release 1.1
+-----------
+
+The frozen release checks of the clean-checkout run ``clean_832fab7`` wrote
+the table for release 1.1 (``runs/boundary_paths_release_1_1.rst``, generated
+by ``scripts/timing/boundary_table.py``, copied from that run's build). In
+``func`` no path of the 20 worst each way, setup at SS and hold at FF, is more
+than 10 ps apart, and the worst boundary path reads 0.1 ps (setup at SS) and
+1.8 ps (hold at SS) apart over all slice pins. In ``shift`` 8 of the 20 worst
+setup paths are more than 10 ps apart, all on ``scan_en`` (below).
+
+.. include:: boundary_paths_release_1_1.rst
+
 Not fixed
 ---------
 

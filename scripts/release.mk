@@ -13,7 +13,8 @@ RELEASE_CELL_MACROS := fakeram_256x64 fakeram7_256x32 fakeram_256x128 pib_slice
 
 .PHONY: $(RELEASES:%=check-release-%)
 
-# Cells, the kit update's banned cells and the SLVT share of each final netlist;
+# Cells, the SLVT share and the projected ECO share of each final netlist, and
+# in the ECO release any cell that the kit update bans;
 # every chain shifted through the final netlists, whose chains the clock tree
 # stage reordered and the ECO keeps; the IR share; flat timing with the table
 # of boundary paths through the views and flat.
@@ -21,7 +22,7 @@ $(RELEASES:%=check-release-%): check-release-%:
 	@failed=; \
 	  for level in $(OWN_LEVELS); do \
 	    dir=$(B)/$${level}$(if $(filter eco,$*),_eco); \
-	    $(PYTHON) scripts/check_cells.py --eco-banned --top $$level $(RELEASE_CELL_MACROS:%=--macro %) \
+	    $(PYTHON) scripts/check_cells.py $(if $(filter eco,$*),--eco-banned) --top $$level $(RELEASE_CELL_MACROS:%=--macro %) \
 	      $$dir/final.v || failed="$$failed cells-$$level"; \
 	  done; \
 	  $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) release-scan-pib_slice RELEASE=$* || failed="$$failed scan-pib_slice"; \
