@@ -9,7 +9,7 @@ kokum_pib,exceptions,15
 kokum_pib,hold_slack_ns,-0.000882
 kokum_pib,max_delays_ns,11
 kokum_pib,period_ns,1
-kokum_pib,power_mw,17.0614
+kokum_pib,power_mw,439.817
 kokum_pib,setup_slack_ns,0.013207
 kokum_pib,synth_cells,33738
 kokum_pib,timed_endpoints,60430

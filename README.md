@@ -31,20 +31,31 @@ update ECO). It is **not signed off**. Both tops miss hold at FF by under
 1 ps on one path, which stands as pending rows in `signoff/pending`, and the
 frozen top keeps 13.2 ps of setup at SS where the plan asks for 20 ps. The
 slice's ECO, which release 1.0 could not show to sign-off, rebuilds 75 full
-adders and 15 majority cells in 1.48% of the slice, and sign-off's frozen
-check now measures it: the whole run `slice_eco11` passed every check but the
-record of figures, which were then written. The two 'tool:' rows of release
-1.0 are gone.
+adders and 15 majority cells in 1.48% of the slice and ends SIGNOFF PASS,
+its frozen check measuring it. The two 'tool:' rows of release 1.0 are gone.
 
-The layouts of release 1.1 come from the flow of commit `e8bd11a`, and the
-figures below from sign-off runs on them with `--record` (`rec_slice`,
-`rec_slice_eco`, `rec_top`, `rec_top_eco`; commit `832fab7` holds their
-figures) and the whole run `slice_eco11`. Those were partial runs: the top's
-IR drop, DRC, LVS, mutants and equivalence, flat timing, the IR share and
-the release checks of 1.1 have not yet been read on these layouts. A
-clean-checkout `make signoff` of commit `832fab7` (run `clean_832fab7`)
-started at 18:16 UTC and had not ended when these figures were written. CI
-(`.ci/run`) passed on a clean clone of `832fab7` in 16 min 32 s.
+The layouts of release 1.1 come from the flow of commit `e8bd11a`, and
+commit `832fab7` holds their recorded figures (partial sign-off runs with
+`--record`: `rec_slice`, `rec_slice_eco`, `rec_top`, `rec_top_eco`). A
+clean-checkout `make signoff` of `832fab7` (run `clean_832fab7`, from 18:16
+UTC on 8 threads) rebuilt both frozen levels with the same final DEFs
+(SHA-256 `943a4170...` slice, `4a3dbcff...` top). To finish inside the
+session, the ECO half ran at once in a second clone of `832fab7` on a copy of
+that run's frozen build (`make eco-pib_slice signoff-pib_slice_eco
+eco-kokum_pib signoff-kokum_pib_eco`), and gave the slice ECO's DEF of the
+development build again (`af67323b...`). Verdicts so far:
+
+| Step | Verdict in `clean_832fab7` |
+|---|---|
+| `pib_slice`, frozen | SIGNOFF PASS, 28 checks |
+| `pib_slice_eco` | SIGNOFF PASS, 29 checks |
+| `kokum_pib`, frozen | SIGNOFF FAIL, 27 checks pass: slack OPEN on the pending hold rows, and record fails on the power row, which the partial runs wrote without the slices (439.8 mW against 17.1 mW) |
+| `kokum_pib_eco` | slack OPEN on the pending hold rows; the run had not ended |
+| own checks (`check-own`) | pass |
+| frozen release checks | fail on the cell check alone, which also failed on the frozen netlists' banned cells; mended in `28d9c0c`. Scan shift through every chain, the IR share (2.05% VDD, 1.91% VSS of 3%), flat timing and the boundary table pass |
+| ECO release checks | not reached |
+
+CI (`.ci/run`) passed on a clean clone of `832fab7` in 16 min 32 s.
 
 Release 1.0 stays buildable from commit `e139591`, whose clean-checkout run
 `clean_e139591` signed off both frozen levels and left both ECOs open on the
@@ -58,19 +69,21 @@ view only, so every figure that rests on them is an estimate.
 | Target | Specification | Slice, frozen | Slice, ECO | Top, frozen | Top, ECO |
 |---|---|---|---|---|---|
 | Setup and hold, routed and extracted | met | +119.2 / +4.3 ps | +113.9 / +4.2 ps | +13.2 / **-0.9** ps | +14.4 / **-0.7** ps |
+| Flat timing, setup / hold | met | - | - | +0.5 / +6.1 ps (the layout tool's timer and extraction) | not run |
+| Views against flat, 20 worst boundary paths each way | within 10 ps | - | - | none over 10 ps in func | not run |
 | Setup kept inside a frozen level | 20 ps (plan) | +119.2 ps | - | **+13.2 ps** | - |
 | Die area | slice at most 17,940 um2, top at most 175,050 um2 | 17,937.9 um2 | 17,937.9 um2 | 175,043 um2 | 175,043 um2 |
-| Static IR drop | 1% slice, 2% top, 3% in all | not read | 0.82% | not read | not read |
-| Router and DRC faults | 0 | 0 (router) | 0 (router and DRC) | 0 (router) | 0 (router) |
+| Static IR drop | 1% slice, 2% top, 3% in all | 0.81% | 0.82% | 1.25%, 2.05% with the slice's | not read |
+| Router and DRC faults | 0 | 0 | 0 | 0 | 0 (router) |
 | Global route overflow | 0 | 0 | - | 4, cleared by detailed routing | - |
 | Cells | about 22,000 and 16,000 planned | 18,976 synthesized, 23,920 routed | 24,094 | 33,738 synthesized, 45,311 routed | 45,783 |
 | Banned cells | 0 after the ECO | 75 FAx1, 15 MAJx2 | 0 | 236 MAJx2 (FAx1 barred) | 0 |
 | Projected and changed share | at most 6% projected (plan), 8% changed | 1.90% projected | 1.48% (264 added, 90 removed) | 3.22% projected | 2.15% (708 added, 236 removed, 29 resized) |
 | SLVT share | at most 25% | 0.04% | 0.05% | 3.92% | 4.75% |
 | Slice utilization | 53% | 53.47% placed, 55.17% routed | 55.30% | - | - |
-| Mutants, all / control | 26 of 30, 14 of 20 | - | 28 / 20 | not read | not read |
-| Coverage, lines / branches | 90% | - | 100% / 99.4% | not read | not read |
-| Power | - | 52.8 mW | 52.9 mW | 17.1 mW of own cells | 17.6 mW of own cells |
+| Mutants, all / control | 26 of 30, 14 of 20 | 28 / 20 | 28 / 20 | 27 / 18 | not read |
+| Coverage, lines / branches | 90% | 100% / 99.4% | 100% / 99.4% | 100% / 99.3% | not read |
+| Power | - | 52.8 mW | 52.9 mW | 439.8 mW | 17.6 mW of own cells (partial run) |
 
 The RTL is the frozen RTL of commit `da12fbe` at both releases, so the
 bench's figures stand as in release 1.0: 0.500 inserts a cycle into one slice,
@@ -106,12 +119,12 @@ the boundary"). The top's ECO still repairs setup to a 40 ps margin.
   as sign-off extracts them.
 - The frozen top keeps +13.2 ps of setup at SS (slice 7's posting output into
   the merge compare), under the plan's 20 ps (review finding W5).
-- The top's power in `runs/signoff.csv` holds its own cells alone, since the
-  slices' power reaches the top's figure through the levels check of a whole
-  run, and the partial runs that recorded it had none.
-- The whole sign-off of release 1.1's tops, the release checks (flat timing,
-  the IR share, scan shift through the final netlists, the boundary table)
-  and the hand-off views of release 1.1 wait on the clean-checkout run.
+- The top's power row in `runs/signoff.csv` is now recorded with the slices
+  (439.8 mW, `--only power,levels --record` in the clean run's build); the
+  top ECO's row still holds its own cells alone (17.6 mW).
+- The release checks of 1.1 (flat timing, the IR share, scan shift through
+  the final netlists, the boundary table) and its hand-off views had not run
+  when the session ended its work.
 - The views' agreement with flat timing was measured on release 1.0's
   layouts; `scan_en` in `shift` still reads 74 to 112 ps better through the
   views, on paths with over 4.2 ns of slack (run record "Slice views at the
