@@ -1,7 +1,7 @@
 # Setup, hold and the electrical limits get one more repair on extracted
 # parasitics. The command reroutes and extracts after each round and takes
 # back a round that made things worse.
-repair_routed_timing -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $route_setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 # The router's report is written again, for the wires as they now stand.
