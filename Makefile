@@ -154,6 +154,32 @@ $(B)/%/routed.odb: $(B)/%/route.stamp
 	$(call run,$(CORNER_ENV) $(PNR_RUN) flow/route.tcl,route)
 	@cat $(B)/$*/reports/route_summary.txt
 
+# HOLD ON THE OPEN EXTRACTOR'S PARASITICS
+# At the levels listed, the routed layout is extracted once more by the open
+# extractor that sign-off runs, whose parasitics move a capture clock of the
+# top 15 ps later than the layout tool's own; hold misses there are repaired
+# and only the touched nets are routed again. The result is extracted and
+# timed again, and the stage ends with the database that finish reads.
+HOLD_FIX_LEVELS := kokum_pib
+FINISH_DB = $(if $(filter $*,$(HOLD_FIX_LEVELS)),fixed,routed)
+RCX_RUN  := openroad -exit -no_splash -threads $(THREADS)
+rcx_env   = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_$*)" RCX_DEF=$(1) RCX_SPEF=$(2)
+
+$(B)/%/fixed.stamp: FORCE $(B)/%/routed.odb
+	@$(call stamp,$(B)/$*/routed.odb $(B)/$*/routed.def flow/extract_rcx.tcl flow/hold_fix.tcl \
+	  flow/incremental.tcl $(CORNER_FLOW),)
+
+$(B)/%/fixed.odb: $(B)/%/fixed.stamp
+	rm -f $@
+	$(call run,$(call rcx_env,$(B)/$*/routed.def,$(B)/$*/rcx_routed.spef) $(RCX_RUN) flow/extract_rcx.tcl,rcx_routed)
+	$(call run,$(CORNER_ENV) HOLD_FIX_STEP=repair RCX_SPEF=$(B)/$*/rcx_routed.spef $(PNR_RUN) flow/hold_fix.tcl,hold_fix)
+	$(call run,$(call rcx_env,$(B)/$*/fixed.def,$(B)/$*/rcx_fixed.spef) $(RCX_RUN) flow/extract_rcx.tcl,rcx_fixed)
+	$(call run,$(CORNER_ENV) HOLD_FIX_STEP=report RCX_SPEF=$(B)/$*/rcx_fixed.spef $(PNR_RUN) flow/hold_fix.tcl,hold_report)
+	mv $(B)/$*/fixed_db.odb $@
+	@cat $(B)/$*/reports/hold_fix_summary.txt
+
+$(B)/kokum_pib/final.stamp: $(B)/kokum_pib/fixed.odb
+
 # FILL, HAND-OFF FILES AND GDS
 # KLayout streams the final DEF with the platform's layer map and puts in the
 # cells' own GDS from the kit, and at the top the slice's final GDS. The kit
@@ -171,10 +197,10 @@ merge_gds = klayout -b -r flow/merge_gds.py -rd top=$(1) -rd def_file=$(2) \
   -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(3)" -rd cells="$(4)" -rd allow_empty='$(5)' -rd out=$(6)
 
 $(B)/%/final.stamp: FORCE $(B)/%/routed.odb
-	@$(call stamp,$(B)/$*/routed.odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON) $(GDS_CELLS),)
+	@$(call stamp,$(B)/$*/$(FINISH_DB).odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON) $(GDS_CELLS),)
 
 $(B)/%/final.gds: $(B)/%/final.stamp
-	$(call run,$(LEVEL_ENV) $(PNR_RUN) flow/finish.tcl,finish)
+	$(call run,$(LEVEL_ENV) FINISH_DB=$(FINISH_DB) $(PNR_RUN) flow/finish.tcl,finish)
 	$(call run,$(call merge_gds,$*,$(B)/$*/final.def,$(GDS_LEFS),$(GDS_CELLS),$(GDS_EMPTY),$(B)/$*/final.gds.new),gds)
 	mv $(B)/$*/final.gds.new $@
 	@cat $(B)/$*/reports/final_summary.txt

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_libraries
-read_db $out_dir/routed.odb
+# A level whose hold was repaired on the open extractor's parasitics
+# finishes from that stage's database, any other from the router's.
+read_db $out_dir/$::env(FINISH_DB).odb
 
 # FILLER CELLS
 # Fillers alone, because the decap cells block M1 and can break spacing to

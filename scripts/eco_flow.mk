@@ -25,7 +25,7 @@ ECO_GDS_LEFS = $(ECO_KIT_LEF) $(filter-out %/asap7_tech_1x_201209.lef,$(GDS_KIT_
 ECO_ENV = $(CORNER_ENV) DONT_USE="$(ECO_DONT_USE)" LEVEL_OUT=$(B)/$*_eco ECO_START=$(B)/$* KIT_DIR=$(KIT_DIR) \
           MACRO_LEFS="$(ECO_LEFS_$*)" MACRO_LIBS_SS="$(ECO_LIBS_SS_$*)" \
           MACRO_LIBS_TT="$(ECO_LIBS_TT_$*)" MACRO_LIBS_FF="$(ECO_LIBS_FF_$*)"
-ECO_SOURCES = flow/eco.tcl flow/merge_gds.py scripts/eco_flow.mk $(CORNER_FLOW) $(ECO_KIT_FILES) \
+ECO_SOURCES = flow/eco.tcl flow/incremental.tcl flow/merge_gds.py scripts/eco_flow.mk $(CORNER_FLOW) $(ECO_KIT_FILES) \
               $(ECO_LEFS_$*) $(ECO_LIBS_SS_$*) $(ECO_LIBS_FF_$*) $(ECO_GDS_BLOCKS_$*)
 
 # ECO STAGE

@@ -108,6 +108,16 @@ set block_offset_limit  4
 set block_offset_setup_keep 10  ;# ps
 
 # ROUTE
+# The plan keeps 20 ps of setup at SS inside each level before the ECO
+# (review W5). The repair on extracted parasitics aims 25 ps: the open
+# extractor that sign-off runs read the top's worst paths up to 7 ps later
+# than the layout tool's own extraction (run record "Hold on sign-off's
+# extraction").
+set route_setup_margin 25
+# Hold is repaired once more on the open extractor's parasitics, which read
+# one capture clock of the merge 15 ps later than the layout tool's own
+# extraction (flow/extract_rcx.tcl, flow/hold_fix.tcl).
+set rcx_hold_margin   3         ;# ps, for the wires that the repair reroutes
 set antenna_margin    10
 set route_options     {}
 set route_overflow_limit 300    ;# detailed routing cleared 247 and 62 at the top, see the run record

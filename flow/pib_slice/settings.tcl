@@ -60,6 +60,7 @@ set hold_cells        {}
 set block_offset_clocks {}
 
 # ROUTE
+set route_setup_margin 0       ;# ps aimed at by the repair on extracted parasitics
 set antenna_margin    10
 set route_options     {}
 set route_overflow_limit 0      ;# tracks of global route overflow that detailed routing may take on
