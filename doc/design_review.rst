@@ -226,5 +226,5 @@ the commit named in the README.
    * - W5
      - A rebuilt carry chain is slower than the banned cells it replaces, and the new kit takes more on long wires, so a frozen level with little setup slack cannot absorb both.
      - medium
-     - Each frozen level keeps at least 20 ps of setup at SS inside the level before the ECO, and the ECO places the chain's latest input on the gate nearest the output.
+     - Each frozen level keeps at least 20 ps of setup at SS inside the level before the ECO, and the ECO places the chain's latest input on the gate nearest the output. The top's repair on extracted parasitics aims 25 ps, since the open extractor that sign-off runs reads its worst paths up to 7 ps later than the layout tool's own (run record "Hold on sign-off's extraction"); it had kept 13.2 ps before.
      - whole sign-off of both frozen levels (``slack``); ECO stage summaries

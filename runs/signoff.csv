@@ -1,35 +1,35 @@
 name,figure,value
 kokum_pib,bench_drain_cycles,4801
 kokum_pib,bench_records_per_cycle,2
-kokum_pib,cell_area_um2,7286.59
+kokum_pib,cell_area_um2,7296.56
 kokum_pib,core_area_um2,174799
 kokum_pib,die_area_um2,175043
 kokum_pib,excepted_endpoints,23160
 kokum_pib,exceptions,15
-kokum_pib,hold_slack_ns,-0.000882
+kokum_pib,hold_slack_ns,0.003362
 kokum_pib,max_delays_ns,11
 kokum_pib,period_ns,1
-kokum_pib,power_mw,439.817
-kokum_pib,setup_slack_ns,0.013207
+kokum_pib,power_mw,439.831
+kokum_pib,setup_slack_ns,0.024525
 kokum_pib,synth_cells,33738
 kokum_pib,timed_endpoints,60430
-kokum_pib,wire_length_um,626584
+kokum_pib,wire_length_um,626996
 kokum_pib_eco,bench_drain_cycles,4801
 kokum_pib_eco,bench_records_per_cycle,2
-kokum_pib_eco,cell_area_um2,7321.33
+kokum_pib_eco,cell_area_um2,7331.23
 kokum_pib_eco,core_area_um2,174799
 kokum_pib_eco,die_area_um2,175043
-kokum_pib_eco,eco_changed_share,0.0214738
+kokum_pib_eco,eco_changed_share,0.0212705
 kokum_pib_eco,excepted_endpoints,23160
 kokum_pib_eco,exceptions,15
-kokum_pib_eco,hold_slack_ns,-0.000748
+kokum_pib_eco,hold_slack_ns,0.003727
 kokum_pib_eco,max_delays_ns,11
 kokum_pib_eco,period_ns,1
-kokum_pib_eco,power_mw,17.5584
-kokum_pib_eco,setup_slack_ns,0.014373
+kokum_pib_eco,power_mw,440.604
+kokum_pib_eco,setup_slack_ns,0.026724
 kokum_pib_eco,synth_cells,33738
 kokum_pib_eco,timed_endpoints,60430
-kokum_pib_eco,wire_length_um,627326
+kokum_pib_eco,wire_length_um,627712
 pib_slice,bench_inserts_per_cycle,0.5
 pib_slice,cell_area_um2,4900.21
 pib_slice,core_area_um2,17937.9
