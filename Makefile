@@ -154,6 +154,19 @@ $(B)/%/routed.odb: $(B)/%/route.stamp
 	$(call run,$(CORNER_ENV) $(PNR_RUN) flow/route.tcl,route)
 	@cat $(B)/$*/reports/route_summary.txt
 
+# PIN PLACES
+# flow/LEVEL/pin_places.tcl are generated from release 1.0's final DEFs:
+# check out commit e139591 elsewhere, run make final-kokum_pib there, and
+# give its build folder as PIN_SOURCE.
+.PHONY: pin-places
+pin-places:
+	@test -n "$(PIN_SOURCE)" || { echo "pin-places: give PIN_SOURCE, the build folder of release 1.0"; exit 1; }
+	for level in $(LEVELS); do \
+	  $(PYTHON) scripts/pins/pins_from_def.py $(PIN_SOURCE)/$$level/final.def --level $$level \
+	    --source "release 1.0's final DEF (make final-$$level of commit e139591)" \
+	    --out flow/$$level/pin_places.tcl || exit 1; \
+	done
+
 # HOLD ON THE OPEN EXTRACTOR'S PARASITICS
 # At the levels listed, the routed layout is extracted once more by the open
 # extractor that sign-off runs, whose parasitics move a capture clock of the

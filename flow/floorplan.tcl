@@ -25,6 +25,36 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source $flow_dir/$level/pdn.tcl
 
 # PINS
+# From release 1.1 on, every signal pin stands where release 1.0 placed it
+# (Kokum-PIB plan, Kit update ECO): the pin placer placed the free pins from
+# the netlist, so a netlist with other cells moved them. The places are
+# generated from release 1.0's final DEF (flow/LEVEL/pin_places.tcl). Each
+# port must have a place and each place a port.
+proc place_frozen_pins {file} {
+  source $file
+  set block [ord::get_db_block]
+  set placed [dict create]
+  foreach entry $pin_places {
+    lassign $entry name layer x y width height status
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pins: $file places $name, which is no port of the level"
+    }
+    if {$status ni {PLACED FIXED}} {
+      error "pins: $file gives $name the status '$status', not PLACED or FIXED"
+    }
+    set options [expr {$status eq "PLACED" ? "-placed_status" : ""}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list $width $height] {*}$options
+    dict set placed $name 1
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      error "pins: $file has no place for the port [$bterm getName]"
+    }
+  }
+  puts "pins: [dict size $placed] pins placed from $file"
+}
+
 set_routing_layers -signal $routing_layers -clock $clock_layers
 source $flow_dir/$level/pins.tcl
 

@@ -63,7 +63,13 @@ set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$south_f
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+# The placer found these places for release 1.0; release 1.1 and later keep
+# them (place_frozen_pins in flow/floorplan.tcl).
+if {[info exists pin_places_file]} {
+  place_frozen_pins $pin_places_file
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+}
 
 # FIXED REGISTERS
 source [file join $flow_dir $level arrays.tcl]

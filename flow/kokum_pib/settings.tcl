@@ -13,6 +13,7 @@ set tap_distance      25.0
 set tap_cell          TAPCELL_ASAP7_75t_L
 
 # PINS
+set pin_places_file $flow_dir/kokum_pib/pin_places.tcl   ;# generated from release 1.0's final DEF
 set north_pins {rec_* cap_* clk rst_n}
 set north_span 120.0
 set key_bits   64

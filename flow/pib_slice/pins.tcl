@@ -24,4 +24,10 @@ set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$east_floo
 # closer, the top's router met the block's own via at the pin's inner end,
 # which the view shows as an obstruction (M5 spacing).
 set_pin_length -hor_length 0.4 -ver_length 0.4
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 3 -min_distance_in_tracks
+# The placer found these places for release 1.0; release 1.1 and later keep
+# them (place_frozen_pins in flow/floorplan.tcl).
+if {[info exists pin_places_file]} {
+  place_frozen_pins $pin_places_file
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 3 -min_distance_in_tracks
+}

@@ -9,6 +9,7 @@ set tap_distance      25.0
 set tap_cell          TAPCELL_ASAP7_75t_L
 
 # PINS
+set pin_places_file $flow_dir/pib_slice/pin_places.tcl   ;# generated from release 1.0's final DEF
 set north_pins {ins_* sl_* clk rst_n}
 set south_pins {pst_*}
 set west_pins  {ring_clk ring_rst_n ring_i_* scan_en test_mode scan_in*}
