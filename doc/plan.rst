@@ -430,7 +430,19 @@ the added capacitance, and the ECO repairs what the rebuilt cells cost.
 The slice's outline is held at release 1.0's 549 rows (121.014 x 148.23 um),
 since the top's die area is frozen around the slice and a new netlist must not
 change its height. The outline, macros, pins and their order, the grid, the
-floorplan and the spare cells are those of release 1.0.
+floorplan and the spare cells are those of release 1.0. The pin placer, which
+placed the free pins of both levels in release 1.0, reads the netlist and
+moved them with release 1.1's cells, so every signal pin is now placed from a
+list generated from release 1.0's final DEFs, and the floorplan stops on a
+port without a place (run record "Release 1.1 pins").
+
+The top's last hold repair reads the open extractor that sign-off runs: the
+layout tool's own extraction read one clock branch of the merge lighter and
+hid a hold miss of 0.9 ps at FF. After routing, the routed top is extracted
+once more by that extractor, ends that miss 3 ps of hold there get delay
+cells, and only their nets are routed again; the repair on extracted
+parasitics aims 25 ps of setup at the top (run record "Hold on sign-off's
+extraction").
 
 Spare cells (1% of each level's logic: inverters, buffers,
 NAND2, NOR2, AOI21, OAI21, AOI22 and OAI22, in clusters of up to four with a

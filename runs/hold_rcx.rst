@@ -108,3 +108,10 @@ removed, resized), 2.13%, and its sign-off slack and electrical checks
 (``topeco_fix1``) read setup +26.7 ps at SS and hold +3.7 ps at FF, 13 of 13
 electrical items; its two pending rows went as well, which leaves
 ``signoff/pending`` empty.
+
+Commit ``8c92211`` then placed every pin where release 1.0 had placed it,
+which moved the top's timing (run record "Release 1.1 pins"). On that top the
+stage read +2.8 ps of hold before it and added one delay cell (+4.8 ps
+after), and sign-off's slack check (``top_pins``) reads setup +50.2 ps and
+hold +4.8 ps; the ECO of that top (``topeco_pins``) reads +18.2 ps and
++6.6 ps.

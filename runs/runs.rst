@@ -328,6 +328,60 @@ only, so every figure that rests on them is an estimate.
      - -
      - 0
      - not read
+   * - release 1.1 frozen, setup aim 25 ps and the hold stage (``cab451e``, run ``top_fix1``)
+     - top
+     - routed
+     - +31.4 (sign-off +24.5)
+     - 0
+     - +9.5 (sign-off +3.4)
+     - 4
+     - 0
+     - 86.34%
+   * - release 1.1 ECO of that top (``cab451e``, run ``topeco_fix1``)
+     - top
+     - ECO
+     - +32.8 (sign-off +26.7)
+     - 0
+     - +9.5 (sign-off +3.7)
+     - -
+     - 0
+     - not read
+   * - release 1.1 frozen, release 1.0's pins (``8c92211``, whole run in ``build/signoff``)
+     - slice
+     - routed
+     - +119.7 (sign-off +131.9)
+     - 0
+     - +9.9 (sign-off +8.7)
+     - 0
+     - 0
+     - 55.14%
+   * - release 1.1 ECO, release 1.0's pins (``8c92211``, whole run in ``build/signoff``)
+     - slice
+     - ECO
+     - +100.9 (sign-off +112.0)
+     - 0
+     - +9.9 (sign-off +8.8)
+     - -
+     - 0
+     - not read
+   * - release 1.1 frozen, release 1.0's pins (``8c92211``, run ``top_pins``)
+     - top
+     - routed
+     - +55.3 (sign-off +50.2)
+     - 0
+     - +8.4 (sign-off +4.8)
+     - 5
+     - 0
+     - 86.42%
+   * - release 1.1 ECO, release 1.0's pins (``8c92211``, run ``topeco_pins``)
+     - top
+     - ECO
+     - +42.3 (sign-off +18.2)
+     - 0
+     - +8.5 (sign-off +6.6)
+     - -
+     - 0
+     - not read
 
 Clean-checkout release run ``clean_93d4526``: ``make signoff`` on a fresh clone
 of commit ``93d4526`` with an empty build folder, on a new machine, started
@@ -397,6 +451,9 @@ holds the slices. The placed DEF of each level passes the early sign-off run
 - "Kit-update ECO at both levels": the update, the ECO's timing before and after, and what it changed.
 - "Slice views at the boundary": why the views read the boundary better than flat timing, and the derates
   that mend it.
+- "Hold on sign-off's extraction": why the tops missed hold at sign-off while the flow read +14.6 ps, the
+  trials, and the hold stage on the open extractor's parasitics.
+- "Release 1.1 pins": the pins that release 1.1 had moved, and the list from release 1.0 that places them now.
 - "Release 1.1 ECO": the banned cells of the frozen release 1.1, their rebuild, the changed cells beside
   sign-off's count, and the top's hold miss.
 
