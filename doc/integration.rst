@@ -83,6 +83,11 @@ their contents through shift.
 Hand-off
 --------
 
+These notes describe release 1.1, whose commit and sign-off runs the README
+names. Release 1.1 keeps release 1.0's outline, macros, grid and every pin in
+its place, layer and order at both levels; the netlists, the layouts and the
+views are new.
+
 We hand off two releases of both levels. The frozen release is what the flow
 builds from the frozen RTL, constraints and scripts (``make final-kokum_pib``),
 and the ECO release is the kit-update ECO on a copy of it (``make eco-kokum_pib``),
