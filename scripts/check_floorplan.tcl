@@ -2,6 +2,8 @@
 # and MACRO_LEFS set (make check-LEVEL does so).
 set level $::env(DESIGN_TOP)
 set platform $::env(PLATFORM_DIR)
+# The settings name files under the flow's folder.
+set flow_dir [file normalize flow]
 source flow/$level/settings.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
