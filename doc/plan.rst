@@ -506,24 +506,30 @@ capacitance, setup and hold on the new parasitics, with a 5 ps hold margin as
 in the frozen flow, and the router routes what repair changed. The stage fills
 and writes the GDS and the hand-off files.
 
-Budgets. Most of the extra capacitance sits on long wires, and the worst
-paths of the frozen release are short enough that sign-off reads little loss:
-the slice goes from +153.7 to +153.4 ps of setup at SS. The layout tool, whose
-own extraction already reads about 8% more capacitance than sign-off's, reads
-the top's worst end (the trunk into slice 7) 38.5 ps slower under the new kit,
-at +4.6 ps, and flat timing of both levels with their new parasitics misses
-there by 16.4 ps, because the slice views read the boundary 37.4 ps better
-than flat timing does. The top's ECO therefore repairs setup to a 40 ps margin
-on the new parasitics, and the slice's only to 0. Hold changes by under 1 ps at
-either level and stays above the 5 ps margin. The changed share counts added,
-removed, resized and moved standard cells over the frozen level's count
-without taps and fillers, at most 8%, about 1,950 instances in the slice and
-3,600 at the top; the fillers are removed and laid again around the changed
-cells and are not counted.
+Budgets. Most of the extra capacitance sits on long wires. In release 1.0 the
+worst paths were short enough that sign-off read little loss (the slice went
+from +153.7 to +153.4 ps of setup at SS), while the layout tool read the top's
+trunk into slice 7 38.5 ps slower under the new kit and flat timing missed
+there by 16.4 ps, because the slice views then read the boundary 37.4 ps
+better than flat timing. The top's ECO therefore repairs setup to a 40 ps
+margin on the new parasitics, and the slice's only to 0. In release 1.1 the
+layout tool reads the slice's worst setup 5.1 ps slower under the new kit and
+13.7 ps slower again once the full adders are rebuilt (+119.7, +114.6 and
++100.9 ps), and the top's 34.9 ps slower (+58.0 to +23.1 ps), which its repair
+takes back to +42.3 ps; sign-off reads the frozen and ECO levels at +131.9
+and +112.0 ps (slice) and +50.2 and +18.2 ps (top). Hold stays above the 5 ps
+margin in the flow at both levels and reads +8.8 and +6.6 ps at sign-off. The
+changed share counts added, removed, resized and moved standard cells over the
+frozen level's count without taps and fillers, at most 8%; the fillers are
+removed and laid again around the changed cells and are not counted. Release
+1.1 changes 1.50% of the slice and 2.31% of the top.
 
 Checks. Each ECO level has its own sign-off configuration with the same
 locked limits, the updated LEF and rules at every corner, a frozen table on
-the frozen DEF (ports, pins, pin order and outline) and goals on the changed
-share. The macros' places and the supply nets are compared with the frozen
-DEF by a short script of our own, since the frozen table has no key for them,
-and the cell check fails on any banned instance.
+the frozen DEF (ports, pins, pin order, outline and clock tree; the logic is
+left out, since the rebuild changes the gate structure, and rests on
+sign-off's equivalence checks of the ECO netlist and the scan shift through
+every chain) and goals on the changed share. The macros' places and the
+supply nets are compared with the frozen DEF by a short script of our own,
+since the frozen table has no key for them, and the cell check fails on any
+banned instance.
