@@ -10,8 +10,13 @@ platform's don't-use list and DFFHQx4, and the full adder at the top, whose
 plan, Kit update ECO). The ECO then rebuilds every banned instance.
 
 All figures below come from the layouts of commit ``e8bd11a``'s flow on 8
-threads (``make build/kokum_pib/final.gds eco-kokum_pib``), which the
-clean-checkout run of release 1.1 rebuilds from its commit.
+threads (``make build/kokum_pib/final.gds eco-kokum_pib``). Later commits
+repaired the tops' hold on the open extractor's parasitics and placed every
+pin where release 1.0 had (run records "Hold on sign-off's extraction" and
+"Release 1.1 pins"), which changed the layouts; the README gives release
+1.1's figures as signed off (``clean_caaa106``): the slice ECO still rebuilds
+75 full adders and 15 majority cells (1.50%), the top ECO 270 majority cells
+(2.31%).
 
 Banned cells
 ------------

@@ -115,3 +115,14 @@ stage read +2.8 ps of hold before it and added one delay cell (+4.8 ps
 after), and sign-off's slack check (``top_pins``) reads setup +50.2 ps and
 hold +4.8 ps; the ECO of that top (``topeco_pins``) reads +18.2 ps and
 +6.6 ps.
+
+Sign-off excerpts (``--only slack,electrical``)::
+
+  top_fix1     FAIL  slack  42 of 44 items passed (the two pending rows had nothing left to hold)
+               figures: period_ns=1 setup_slack_ns=0.024525 hold_slack_ns=0.003362
+  topeco_fix1  FAIL  slack  42 of 44 items passed (likewise)
+               figures: period_ns=1 setup_slack_ns=0.026724 hold_slack_ns=0.003727
+  top_pins     PASS  slack  42 of 42 items passed; PASS electrical 13 of 13
+               figures: period_ns=1 setup_slack_ns=0.050221 hold_slack_ns=0.004779
+  topeco_pins  PASS  slack  42 of 42 items passed; PASS electrical 13 of 13
+               figures: period_ns=1 setup_slack_ns=0.018178 hold_slack_ns=0.006576

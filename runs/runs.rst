@@ -419,6 +419,26 @@ ended ``sign-off passed``. Sign-off excerpt::
   SIGNOFF OPEN pib_slice_eco (not signed off): 27 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, levels, faults
   SIGNOFF OPEN kokum_pib_eco (not signed off): 29 passed; open: levels; not applicable: lock, antenna, rebuilt, faults
 
+Clean-checkout release run ``clean_caaa106``: ``make signoff`` on a fresh
+clone of commit ``caaa106`` with an empty build folder, from 23:11 UTC on
+2026-12-23 to 00:41 on 2026-12-24 (8 threads, 90 min 35 s; CI of the same
+commit and then of ``41b5579`` ran beside it, for 11 and 9
+minutes), the release run of release 1.1 that the README names. It gave the
+development build's final DEFs at all four levels (SHA-256 ``e8d36f15...``
+slice, ``fb833a63...`` top, ``0664cb2e...`` slice ECO, ``3628b65e...`` top
+ECO) and every recorded figure within sign-off's tolerance (record passes at
+all four), the own checks and both releases' checks pass, and make ended
+``sign-off passed``. Sign-off excerpt::
+
+  SIGNOFF PASS pib_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pib_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS kokum_pib: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS kokum_pib_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+An earlier clean-checkout run of ``75fc464`` (``clean_75fc464``, before the pin
+fix) was stopped after its slice's SIGNOFF PASS, once the pins of release 1.1
+were found moved; its results are not used.
+
 Lock reads N/A in a clone outside the project's own checkout, which has no
 lock beside it to compare; ``signoff lock`` in the project's checkout passes.
 
