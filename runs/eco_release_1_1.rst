@@ -16,7 +16,12 @@ pin where release 1.0 had (run records "Hold on sign-off's extraction" and
 "Release 1.1 pins"), which changed the layouts; the README gives release
 1.1's figures as signed off (``clean_caaa106``): the slice ECO still rebuilds
 75 full adders and 15 majority cells (1.50%), the top ECO 270 majority cells
-(2.31%).
+(2.31%). In that top ECO the rebuilt cells moved at most 2.97 um from the
+cells they replace (0.54 um on average), and 5 frozen cells moved, each also
+resized by setup repair (two trunk registers of ``u_dispatch.u_trunk_east``,
+one rebuffer and two slew buffers), all in the north channel (y 160.9 to
+164.2 um, above the slices) and none next to a rebuilt cell or in the seed
+gap (x 506.5 to 518.4 um); the slice ECO moved none.
 
 Banned cells
 ------------
