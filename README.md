@@ -55,6 +55,11 @@ top, `0664cb2e...` slice ECO, `3628b65e...` top ECO). Verdicts:
 | `kokum_pib_eco` | SIGNOFF PASS, 30 checks |
 | ECO release checks | pass: cells, SLVT and no banned cell, scan shift through every chain of the ECO netlists, IR share (1.73% VDD, 1.46% VSS of 3%), flat timing, the boundary table, macros, pins, outline and supply nets as frozen, the long edges' pin order |
 
+`make handoff` wrote both releases' folders at both levels in the
+development build, whose four final DEFs equal the run's, and the long
+edges' pin order is the same in both releases (`check-pin-order`, also part
+of the ECO release checks) and the same as release 1.0's.
+
 Lock reads N/A in a clone outside the project's checkout, which has no lock
 beside it; `signoff lock` and every run in the project's checkout pass it.
 CI (`.ci/run`) passed on a clean clone of `41b5579` in 8 min 40 s.
