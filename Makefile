@@ -167,6 +167,28 @@ pin-places:
 	    --out flow/$$level/pin_places.tcl || exit 1; \
 	done
 
+# The pin check must pass a DEF against the list generated from it, refuse
+# one with a pin moved by 0.096 um, and stop on a list that is cut short.
+PIN_CASES := $(B)/cases/pins
+.PHONY: check-case-pins
+check-case-pins:
+	@rm -rf $(PIN_CASES) && mkdir -p $(PIN_CASES)
+	@$(PYTHON) scripts/pins/pins_from_def.py tests/cases/pins_frozen.def --level pins_case \
+	  --source tests/cases/pins_frozen.def --out $(PIN_CASES)/places.tcl > $(PIN_CASES)/generate.log 2>&1 \
+	  || { cat $(PIN_CASES)/generate.log; exit 1; }
+	@head -n -1 $(PIN_CASES)/places.tcl > $(PIN_CASES)/cut.tcl
+	@failed=; \
+	  for case in "places.tcl pins_frozen.def 0 PINS PASS 6 signal pins" \
+	              "places.tcl pins_moved.def 1 in_a: listed M5 20.016" \
+	              "cut.tcl pins_frozen.def 2 no complete pin list"; do \
+	    set -- $$case; list=$$1; def=$$2; want=$$3; shift 3; message="$$*"; \
+	    log=$(PIN_CASES)/$${list%.tcl}_$${def%.def}.log; \
+	    $(PYTHON) scripts/pins/check_pins.py --places $(PIN_CASES)/$$list tests/cases/$$def > $$log 2>&1; status=$$?; \
+	    echo "check_pins.py on $$list and $$def: exit $$status, expected $$want: $$(tail -1 $$log)"; \
+	    if [ $$status -ne $$want ] || ! grep -qF "$$message" $$log; then cat $$log; failed="$$failed $$list/$$def"; fi; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "check_pins.py gave the wrong verdict on:$$failed"; exit 1; fi
+
 # HOLD ON THE OPEN EXTRACTOR'S PARASITICS
 # At the levels listed, the routed layout is extracted once more by the open
 # extractor that sign-off runs, whose parasitics move a capture clock of the

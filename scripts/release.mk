@@ -14,7 +14,8 @@ RELEASE_CELL_MACROS := fakeram_256x64 fakeram7_256x32 fakeram_256x128 pib_slice
 .PHONY: $(RELEASES:%=check-release-%)
 
 # Cells, the SLVT share and the projected ECO share of each final netlist, and
-# in the ECO release any cell that the kit update bans;
+# in the ECO release any cell that the kit update bans; every signal pin of
+# each final DEF where release 1.0 placed it (the level's pin list);
 # every chain shifted through the final netlists, whose chains the clock tree
 # stage reordered and the ECO keeps; the IR share; flat timing with the table
 # of boundary paths through the views and flat.
@@ -24,6 +25,8 @@ $(RELEASES:%=check-release-%): check-release-%:
 	    dir=$(B)/$${level}$(if $(filter eco,$*),_eco); \
 	    $(PYTHON) scripts/check_cells.py $(if $(filter eco,$*),--eco-banned) --top $$level $(RELEASE_CELL_MACROS:%=--macro %) \
 	      $$dir/final.v || failed="$$failed cells-$$level"; \
+	    $(PYTHON) scripts/pins/check_pins.py --places flow/$$level/pin_places.tcl $$dir/final.def \
+	      || failed="$$failed pins-$$level"; \
 	  done; \
 	  $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) release-scan-pib_slice RELEASE=$* || failed="$$failed scan-pib_slice"; \
 	  $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) release-scan-kokum_pib RELEASE=$* || failed="$$failed scan-kokum_pib"; \
