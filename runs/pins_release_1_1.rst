@@ -85,3 +85,13 @@ with its pins:
 
 The slice's own figures moved little: setup +119.7 ps and hold +9.9 ps in the
 flow, utilization 55.14%.
+
+A release check now compares every signal pin of each final DEF, frozen and
+ECO, with the level's list (``scripts/pins/check_pins.py`` in ``make
+check-release-frozen`` and ``check-release-eco``). Run alone, it passed on
+all four final DEFs of the development build, which equal those of
+``clean_caaa106``; the release checks as a whole were not run again after it
+was added (their IR share refuses sign-off reports of another build),
+and its case in CI (``check-case-pins``) passes a DEF against the list
+generated from it, refuses the same DEF with one pin moved by 0.096 um, and
+stops on a list cut short.

@@ -37,8 +37,11 @@ adders and 15 majority cells in 1.50% of the slice and 270 majority cells in
 
 Release 1.1 is commit `caaa106`, which holds its flow, constraints,
 configurations and recorded figures. Commit `41b5579` mends only the
-floorplan check that CI runs, which no stage of the flow reads, and the
-commits after it change only documents. The clean-checkout run
+floorplan check that CI runs, which no stage of the flow reads, and
+commit `4ee201a` adds a release check of every final pin against release 1.0's
+list (with its bad-input case in CI); run alone, that check passed on the
+four final DEFs of the development build, which equal the run's. The other
+later commits change only documents. The clean-checkout run
 `clean_caaa106` ran `make signoff` on a fresh clone of `caaa106` with an
 empty build folder, from 23:11 UTC on 2026-12-23 to 00:41 on 2026-12-24
 (90 min 35 s, 8 threads), and make ended `sign-off passed`. The run rebuilt every level from the RTL with the
@@ -123,11 +126,6 @@ which sign-off reads at +18.2 ps.
 
 ## Open
 
-- No check compares a frozen level's final pins with release 1.0's list after
-  the floorplan: the floorplan places every pin from it and stops on a
-  missing or extra one, sign-off's frozen check holds the ECO to the frozen
-  pins, and this session compared both final DEFs with release 1.0's once
-  (run record "Release 1.1 pins").
 - Only the top's last hold repair reads the open extractor. Every other stage,
   the slice and both ECOs time with the layout tool's own extraction, which
   reads some nets lighter and some heavier than sign-off's: a capture clock
