@@ -65,7 +65,7 @@ of the ECO release checks) and the same as release 1.0's.
 
 Lock reads N/A in a clone outside the project's checkout, which has no lock
 beside it; `signoff lock` and every run in the project's checkout pass it.
-CI (`.ci/run`) passed on a clean clone of `41b5579` in 8 min 40 s.
+CI (`.ci/run`) passed on a clean clone of `b45f328` in 7 min 51 s, with the pin check's case.
 
 Release 1.0 stays buildable from commit `e139591`, whose clean-checkout run
 `clean_e139591` signed off both frozen levels and left both ECOs open on the
@@ -160,8 +160,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence proof of that netlist against the RTL, the floorplan
 and scan target check, the early sign-off of both levels, and the project's own
 checks (four-state reset runs, cell counts and SLVT share, scan shift through
-every chain) with each check's bad inputs. It took 8 min 40 s on a clean
-clone of commit `41b5579`, beside a sign-off run.
+every chain, the pin check) with each check's bad inputs. It took 7 min 51 s
+on a clean clone of commit `b45f328`.
 
 Other targets:
 
