@@ -101,7 +101,7 @@ The RTL is the frozen RTL of commit `da12fbe` at both releases, so the
 bench's figures stand as in release 1.0: 0.500 inserts a cycle into one slice,
 2.000 records a cycle and at most 7,224 cycles from close to the last word.
 
-What this session's commits changed, each with its run record:
+What changed after commit `fb5855c`, each with its run record:
 
 - The tops missed hold at FF by under 1 ps on one merge path that the flow
   read at +14.6 ps: the layout tool's own extraction read that clock branch
