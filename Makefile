@@ -375,12 +375,14 @@ signoff-early: early-pib_slice early-kokum_pib
 # refuses another build folder, and the slice views of the top must come from
 # the finished slice. The frozen release is built to GDS and judged level by
 # level, the slice first, because the top's check of the levels reads the
-# slice's verdict; the kit-update ECO then runs on copies of both levels and
-# is judged the same way. A level passes with SIGNOFF PASS, or OPEN where every
+# slice's verdict; the kit-update ECO (release 1.1's ECO) and then the
+# metal-only ECO of release 1.2 run on copies of both levels and are judged
+# the same way. A level passes with SIGNOFF PASS, or OPEN where every
 # failure is on the pending list. Every step runs even after one has failed,
 # and the run ends with a summary of the verdicts.
 SIGNOFF_STEPS = $(foreach level,$(LEVELS),final-$(level):signoff-$(level)) check-own check-release-frozen \
-                $(foreach level,$(LEVELS),eco-$(level):signoff-$(level)_eco) check-release-eco
+                $(foreach level,$(LEVELS),eco-$(level):signoff-$(level)_eco) check-release-eco \
+                $(foreach level,$(LEVELS),metal-$(level):signoff-$(level)_metal) check-release-metal
 
 .PHONY: signoff check-case-gds check-case-correlate
 signoff:
@@ -393,7 +395,7 @@ signoff:
 	    printf '%-4s %s\n' $$verdict "$${step##*:}" >> $$summary; \
 	  done; \
 	  echo "== sign-off summary"; cat $$summary; \
-	  grep -h '^SIGNOFF ' $(foreach level,$(LEVELS),$(B)/signoff/$(level).log $(B)/signoff/$(level)_eco.log) 2>/dev/null; \
+	  grep -h '^SIGNOFF ' $(foreach level,$(LEVELS),$(B)/signoff/$(level).log $(B)/signoff/$(level)_eco.log $(B)/signoff/$(level)_metal.log) 2>/dev/null; \
 	  if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	  echo "sign-off passed: $(SIGNOFF_STEPS)"
 
@@ -427,10 +429,11 @@ ci:
 
 # TESTS
 # The README's test command: the sign-off command's function checks of both
-# levels, each into a folder of its own, beside every part of ci. -k lets every
+# levels, and its lock, design and bench checks of release 1.2's patched copy
+# at both levels, each into a folder of its own, beside every part of ci. -k lets every
 # part finish, so that one call reports all, and any failure fails check.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CHECK_PARTS     := function-pib_slice function-kokum_pib ci
+CHECK_PARTS     := function-pib_slice function-kokum_pib metal-function-pib_slice metal-function-kokum_pib ci
 
 function-%:
 	@mkdir -p $(B)/signoff
@@ -455,6 +458,7 @@ include scripts/plan/plan.mk
 include scripts/eco_flow.mk
 include scripts/release.mk
 include scripts/handoff.mk
+include scripts/metal.mk
 include scripts/boundary.mk
 
 # FLAT TIMING
