@@ -23,11 +23,14 @@ foreach scene $scenes {
   read_spef -corner $scene $spef
 }
 
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set out [open $report_dir/metal_timing_$tag.txt w]
 foreach line [corner_slack_lines] {
   puts $out "${tag}_$line"
 }
+puts $out "${tag}_electrical_violations $electrical"
 close $out
+report_check_types -max_slew -max_capacitance -violators > $report_dir/metal_${tag}_electrical.txt
 report_checks -path_delay max -corner ss -group_path_count 10 -format end > $report_dir/metal_${tag}_setup_ends.txt
 report_checks -path_delay min -corner ff -group_path_count 10 -format end > $report_dir/metal_${tag}_hold_ends.txt
 
@@ -55,7 +58,18 @@ foreach register $endpoints {
   }
 }
 close $out
+file delete $report_dir/metal_${tag}_paths_full.txt
 foreach register $endpoints {
   report_checks -to [get_pins "$register/D"] -path_delay max -corner ss -format full_clock_expanded \
     >> $report_dir/metal_${tag}_paths_full.txt
+}
+
+# The edit may add no slew or capacitance violation to those of release 1.1.
+if {$tag eq "after"} {
+  set in [open $report_dir/metal_timing_before.txt]
+  regexp {before_electrical_violations (\d+)} [read $in] -> before
+  close $in
+  if {$electrical > $before} {
+    error "metal_timing: $electrical slew and capacitance violations after the edit, $before before"
+  }
 }

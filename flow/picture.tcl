@@ -84,6 +84,17 @@ if {[info exists ::env(PICTURE_UNITS)]} {
   }
 }
 
+# Named cells, such as the spares that a metal-only ECO took, in the first
+# colour.
+if {[info exists ::env(PICTURE_INSTS)]} {
+  foreach name $::env(PICTURE_INSTS) {
+    if {[$block findInst $name] eq "NULL"} {
+      error "picture: no instance $name"
+    }
+    gui::highlight_inst $name 0
+  }
+}
+
 # AREA
 # A stretch of one channel of the strip, from x0 to x1 in microns, between
 # the die edge and the slices, with a little of the slices beside it.
@@ -108,6 +119,9 @@ if {[info exists ::env(PICTURE_CHANNEL)]} {
     set y1 [expr {double($slice_bottom) / $dbu + 2.0}]
   }
   set area [list -area [list $x0 $y0 $x1 $y1]]
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
 }
 save_image -width $::env(PICTURE_WIDTH) {*}$area {*}$options $::env(PICTURE)
 exit

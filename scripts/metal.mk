@@ -193,3 +193,24 @@ check-case-metal-splice:
 	  $(call splice_case,metal_start_moved.def,tests/cases/metal_touched.txt,1,differs from tests/cases/metal_start_moved.def outside NETS); \
 	  $(call splice_case,metal_start.def,$(METAL_CASES)/none.txt,1,nets changed that the edit did not touch: moved); \
 	  if [ -n "$$failed" ]; then echo "splice_def.py gave the wrong verdict on:$$failed"; exit 1; fi
+
+# FLOW AGAINST SIGN-OFF
+# The metal level's worst endpoints as the stage reads them (open extractor,
+# updated rules) beside those of its last sign-off run.
+$(METAL_LEVELS:%=correlate-%_metal): correlate-%_metal: $(B)/%_metal/final.gds flow/correlate.tcl scripts/timing/correlate.py
+	$(METAL_ENV) $(PNR_RUN) flow/correlate.tcl > $(B)/$*_metal/correlate.log 2>&1 || { tail -30 $(B)/$*_metal/correlate.log; exit 1; }
+	$(PYTHON) scripts/timing/correlate.py --flow $(B)/$*_metal/reports/correlate_flow.txt \
+	  --signoff $(B)/signoff/$*_metal/timing --title $*_metal > runs/correlation_$*_metal.rst
+
+# PICTURES
+# The spares that the edit took, highlighted where they stand: the slice's
+# flag registers and the top's ring node.
+METAL_PICTURE_AREA_pib_slice := 35 70 100 110
+METAL_PICTURE_AREA_kokum_pib := 300 90 500 172.23
+
+$(METAL_LEVELS:%=picture-metal-%): picture-metal-%: $(B)/%_metal/final.gds
+	PICTURE=runs/$*_metal.png PICTURE_WIDTH=1600 PICTURE_AREA="$(METAL_PICTURE_AREA_$*)" \
+	  PICTURE_INSTS="$$(awk 'NR > 1 {print $$2}' $(B)/$*_metal/reports/metal_spares.txt)" \
+	  DESIGN_TOP=$* MACRO_LEFS="$(METAL_LEFS_$*)" QT_QPA_PLATFORM=offscreen LEVEL_DEF=$(B)/$*_metal/final.def \
+	  openroad -no_splash -gui flow/picture.tcl > $(B)/$*_metal/picture.log 2>&1 && ! grep -q GUI-0078 $(B)/$*_metal/picture.log \
+	  || { tail -20 $(B)/$*_metal/picture.log; exit 1; }

@@ -3,6 +3,12 @@
 # those of release 1.1's ECO netlist; each gate is checked before it is
 # touched. QN of a frame address register is the bit inverted. The gates are
 # taken from the registers back, so that each spare lies near what it feeds.
+#
+# The node stands in the gap between slices 2 and 3, whose clusters hold
+# AOI22, OAI22 and inverters only; the nearest NAND2 and NOR2 stand in the
+# north channel, up to 95 um off, where the first edit's wires broke the
+# slew limit. So a NAND2 is an AOI22 and a NOR2 an OAI22 with each input on
+# both pins of its pair.
 
 # GATES OF RELEASE 1.1
 expect_cell {u_top_ring.u_frame.frame_address[0]$_DFFE_PP_} SDFHx1_ASAP7_75t_L {QN _02121_}
@@ -25,20 +31,20 @@ foreach {bit gate net} {1 _37360_ _14908_ 8 _37588_ _15136_} {
   expect_cell $gate AO222x2_ASAP7_75t_R [list Y $net]
   rewire $register D @revision_word$bit
   spare_gate word${bit}_set INVx2_ASAP7_75t_R [list A @revision_word${bit}_n Y @revision_word$bit]
-  spare_gate word${bit}_clear NOR2x1_ASAP7_75t_R [list A $net B @revision_read Y @revision_word${bit}_n]
+  spare_gate word${bit}_clear OAI22x1_ASAP7_75t_R [list A1 $net A2 @revision_read B1 $net B2 @revision_read Y @revision_word${bit}_n]
 }
-spare_gate read_strobe NOR2x1_ASAP7_75t_R {A @revision_other B net6016 Y @revision_read}
-spare_gate address_other NAND2x1_ASAP7_75t_R {A @revision_nibble B _14670_ Y @revision_other}
+spare_gate read_strobe OAI22x1_ASAP7_75t_R {A1 @revision_other A2 net6016 B1 @revision_other B2 net6016 Y @revision_read}
+spare_gate address_other AOI22x1_ASAP7_75t_R {A1 @revision_nibble A2 _14670_ B1 @revision_nibble B2 _14670_ Y @revision_other}
 
 # ADDRESS_MAPPED
 # The mapped term (_14679_) has one load, the OR5 that clears bit 6 of the
 # operation byte; it now reads mapped | (address == 0x01).
 rewire _37132_ A @revision_mapped
 spare_gate mapped INVx2_ASAP7_75t_R {A @revision_unmapped Y @revision_mapped}
-spare_gate unmapped AOI21x1_ASAP7_75t_R {A1 @revision_nibble A2 _14670_ B _14679_ Y @revision_unmapped}
+spare_gate unmapped AOI22x1_ASAP7_75t_R {A1 @revision_nibble A2 _14670_ B1 _14679_ B2 _14679_ Y @revision_unmapped}
 
 # ADDRESS 0x01
 # Bits 7:4 are zero (_14670_) and the low nibble is 1.
-spare_gate nibble_one NOR2x1_ASAP7_75t_R {A @revision_high B @revision_low Y @revision_nibble}
-spare_gate nibble_high NAND2x1_ASAP7_75t_R {A _02124_ B _02123_ Y @revision_high}
-spare_gate nibble_low NAND2x1_ASAP7_75t_R {A _02122_ B _12929_ Y @revision_low}
+spare_gate nibble_one OAI22x1_ASAP7_75t_R {A1 @revision_high A2 @revision_low B1 @revision_high B2 @revision_low Y @revision_nibble}
+spare_gate nibble_high AOI22x1_ASAP7_75t_R {A1 _02124_ A2 _02123_ B1 _02124_ B2 _02123_ Y @revision_high}
+spare_gate nibble_low AOI22x1_ASAP7_75t_R {A1 _02122_ A2 _12929_ B1 _02122_ B2 _12929_ Y @revision_low}
