@@ -1,16 +1,17 @@
 Kokum-PIB design review
 =======================
 
-The plan was reviewed six times against the requirements by readers who had
+The plan was reviewed seven times against the requirements by readers who had
 no part in writing it. Each worked concrete cases through it and reported only
 faults it could show. The findings below are fixed in the plan (Kokum-PIB plan)
 and the interface note (Kokum-PIB interface), or say why not. R1 to R11 come
 from the first review, S1 to S6 from the second, T1 to T4 from the third,
 which read the move of the hash and the ring node's seed words into two wide
 gaps between slices, U1 to U5 from the fourth, which read the top's new
-power grid, V1 to V10 from the fifth, which read the kit-update ECO, and W1
+power grid, V1 to V10 from the fifth, which read the kit-update ECO, W1
 to W5 from the sixth, which read release 1.1: the frozen release on the kit
-as it stood before the update and an ECO that rebuilds its banned cells. The
+as it stood before the update and an ECO that rebuilds its banned cells, and
+X1 to X4 from the seventh, which read release 1.2, the metal-only ECO. The
 last column names the test or run that covers each finding, and its state on
 the commit named in the README.
 
@@ -228,3 +229,23 @@ the commit named in the README.
      - medium
      - Each frozen level keeps at least 20 ps of setup at SS inside the level before the ECO, and the ECO places the chain's latest input on the gate nearest the output. The top's repair on extracted parasitics aims 25 ps, since the open extractor that sign-off runs reads its worst paths up to 7 ps later than the layout tool's own (run record "Hold on sign-off's extraction"); it had kept 13.2 ps before.
      - whole sign-off of both frozen levels (``slack``); ECO stage summaries
+   * - X1
+     - An incremental detailed route after the rewire also reroutes untouched nets nearby, clock trunks among them, and sign-off's clock_tree item compares the tree's cells, places and sinks but not its wires. The top keeps +18.2 ps of setup by sign-off; a rerouted trunk or hash net that loses more cannot be mended with spares, and a moved trunk skews hold at FF.
+     - medium
+     - Only the touched nets lose their wires, and the router routes them in a copy where every other signal net is special wiring; only their routes are spliced back, no clock net is touched, and a script of ours refuses a result that differs from release 1.1's ECO in any other net.
+     - the stage's touched nets beside sign-off's ``nets_rerouted`` (run record "Metal-only ECO"); flat timing at SS and FF in ``make check-release-metal``; the splice script's case ``check-case-metal-splice`` in CI
+   * - X2
+     - A fresh synthesis of the patched RTL names gates and nets afresh, and release 1.1's ECO netlist already differs from its synthesis at every rebuilt cell and repair buffer, so a gate-level diff covers the whole fan-in of each flag and the ring node's read path, hundreds of gates against clusters of four spares.
+     - medium
+     - The ECO is an edit of release 1.1's ECO netlist at the named terms (one rewire and 3 spares in the slice, 11 spares at the top), and equivalence proves it against the patched synthesis.
+     - sign-off ``equiv`` and ``rtl`` of ``pib_slice_metal`` and ``kokum_pib_metal``; spares by kind and cluster in the run record "Metal-only ECO"
+   * - X3
+     - A ring write to 0x01 is unmapped in release 1.1 and sets bit 6; changing only the read case leaves the write setting bit 6, against the register rule for a read-only register.
+     - low
+     - The change names the ``address_mapped`` term, which the read and write sides share.
+     - patched top bench, test ``revision`` (in the run ``ring_regs+revision``): writes to 0x01 leave bit 6 clear and the value unchanged
+   * - X4
+     - The plan put the drop terms in a W stage after the compare. They are in the U stage, where a slot taken by the insert ahead is seen only through the one-cycle forward; a term moved ahead of it would leave bit 50 clear for the second of two back-to-back new keys of one bucket.
+     - low
+     - The terms stay in U, and the timing budget is read from the U-stage paths of release 1.1's slice ECO on sign-off's extraction.
+     - patched slice bench, test ``flags`` (in the run ``stash+flags``): two back-to-back new keys where the first takes the last stash entry

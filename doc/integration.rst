@@ -83,20 +83,34 @@ their contents through shift.
 Hand-off
 --------
 
-These notes describe release 1.1, whose commit and sign-off runs the README
-names. Release 1.1 keeps release 1.0's outline, macros, grid and every pin in
-its place, layer and order at both levels; the netlists, the layouts and the
-views are new.
+These notes describe release 1.2, whose commit and sign-off runs the README
+names. Release 1.2 is a metal-only change of release 1.1's ECO release: every
+cell, fill included, stands as in release 1.1, and the slice's LEF and pins
+are unchanged, so a chip floorplan built on release 1.1 takes release 1.2
+without change. Its function differs in two places (Kokum-PIB interface):
 
-We hand off two releases of both levels. The frozen release is what the flow
+* A dropped new key sets every trailer flag whose condition holds (bits 48 to
+  50, and ``STATUS`` bits 3:0 with them), where release 1.1 set only the
+  first in the order key limit, no slot, offset limit or block. Software
+  that reads one flag as the cause of a drop must read them as a set.
+* The top ring node maps the read-only register ``REVISION`` at 0x01, which
+  reads 0x0000_0102; releases 1.0 and 1.1 read 0x01 as unmapped.
+
+Release 1.1 keeps release 1.0's outline, macros, grid and every pin in its
+place, layer and order at both levels; its netlists, layouts and views are
+new.
+
+We hand off three releases of both levels. The frozen release is what the flow
 builds from the frozen RTL, constraints and scripts (``make final-kokum_pib``),
-and the ECO release is the kit-update ECO on a copy of it (``make eco-kokum_pib``),
-extracted with the updated rules. ``make handoff`` collects each release into a
-folder of its own, ``build/handoff/frozen`` and ``build/handoff/eco``, and
-``make handoff-frozen`` collects the frozen release alone. The targets take the
-releases as they were built and start no stage of the flow, so a missing
-database fails them. Both folders hold the same files for each level, with
-``LEVEL`` standing for ``pib_slice`` and ``kokum_pib``:
+the ECO release is the kit-update ECO on a copy of it (``make eco-kokum_pib``),
+extracted with the updated rules, and the metal release is release 1.2, the
+metal-only ECO on a copy of the ECO release (``make metal-kokum_pib``),
+extracted the same way. ``make handoff`` collects each release into a
+folder of its own, ``build/handoff/frozen``, ``build/handoff/eco`` and
+``build/handoff/metal``, and ``make handoff-metal`` collects release 1.2
+alone. The targets take the releases as they were built and start no stage of
+the flow, so a missing database fails them. Every folder holds the same files
+for each level, with ``LEVEL`` standing for ``pib_slice`` and ``kokum_pib``:
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +201,10 @@ repair, the clock tree and routing, so they reach the final netlist, named
 
 The figures are those of the frozen release, from ``make place-LEVEL``, which
 lists every cluster with its position in ``build/LEVEL/reports/placed_spares.txt``.
-A fix reaches the spares as a metal-only ECO on the routed database. The nearest
-cluster is taken from that list, the spare's inputs are moved from the tie net
-to the logic, its output drives the changed load, and only the touched nets are
-routed again. No cell moves, so the base layers stay as released. A fix inside
+A fix reaches the spares as a metal-only ECO on the routed database, as release
+1.2 does (``flow/metal.tcl``). The nearest free spare of each kind is found by
+query, its inputs are moved from the tie net to the logic, its output drives
+the changed load, and only the touched nets are routed again, every other wire
+staying as it was. Release 1.2 takes 3 spares of the slice and 11 of the top. No cell moves, so the base layers stay as released. A fix inside
 the slice uses the slice's own spares and reaches all eight instances, which
 share one layout.

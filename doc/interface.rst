@@ -253,9 +253,13 @@ stores an insert as follows, one insert at a time in capture order:
 2. A new key is stored if the slice holds fewer than ``KEY_LIMIT`` keys, fewer
    than ``OFFSET_LIMIT`` offsets, has a free block, and has a slot: its way-0
    bucket if free, else its way-1 bucket if free, else the lowest free stash
-   entry. Otherwise the insert is dropped whole, and the trailer flag is, in
-   this order of checks: key limit (bit 48), no slot (bit 50), offset limit or
-   block (bit 49).
+   entry. Otherwise the insert is dropped whole, and every trailer flag
+   whose condition holds is set: key limit (bit 48) when the slice holds
+   ``KEY_LIMIT`` keys, no slot (bit 50) when neither bucket nor a stash entry
+   is free, and offset limit or block (bit 49) when the slice holds
+   ``OFFSET_LIMIT`` offsets or has no free block. Releases 1.0 and 1.1 set
+   only the first of these in the order key limit, no slot, offset limit or
+   block.
 3. Offsets are appended one at a time. A key's offsets fill its blocks in
    order, eight to a block; a new block is taken when the last one is full.
    An offset is stored if the slice holds fewer than ``OFFSET_LIMIT`` offsets
@@ -405,6 +409,12 @@ Top registers:
      - 31:0
      - 0x4B504942
      - block identifier
+   * - 0x01
+     - ``REVISION``
+     - ro
+     - 15:0
+     - 0x0102
+     - bits 15:8 the major and 7:0 the minor revision of the block; releases 1.0 and 1.1 leave 0x01 unmapped
    * - 0x08
      - ``CHUNKS``
      - ro

@@ -533,3 +533,101 @@ every chain) and goals on the changed share. The macros' places and the
 supply nets are compared with the frozen DEF by a short script of our own,
 since the frozen table has no key for them, and the cell check fails on any
 banned instance.
+
+Metal-only ECO (release 1.2)
+----------------------------
+
+Release 1.2 changes the block's function after its base layers are out, so
+it is made by metal alone on release 1.1's ECO databases, on the updated kit:
+no standard cell is added, removed, moved or resized, fill included, and the
+new logic is built from the spare cells placed since release 1.0 and from
+pins of placed cells. Two changes reach the ports:
+
+* A dropped new key sets every trailer flag whose condition holds (key limit,
+  no slot, offset limit or block), where releases 1.0 and 1.1 set only the
+  first in that order. ``STATUS`` bits 3:0 follow; the dropped count and what
+  is stored do not change.
+* The top ring node maps ``REVISION`` at 0x01, read-only, 0x0000_0102. Its
+  read and write leave bit 6 of the operation byte clear; 0x02 to 0x07 stay
+  unmapped.
+
+Patch. The frozen RTL, model, benches and scripts stay as they are. The change
+is a set of patches in ``eco/`` (RTL, reference model and benches) that make
+applies to a copy of ``rtl/`` and ``tb/`` under the build folder, refusing a
+patch that does not apply exactly. In the slice's insert path the U-stage
+terms change: ``slot_drop`` loses its key-limit inhibit, and ``offset_drop``
+takes, for a new key, the missing offset room or block in place of the
+inhibits by the key and slot drops. At the top ring node the read case and
+the shared ``address_mapped`` term gain 0x01, so that a write there clears
+bit 6 as well (X3). The terms stay in U, where a slot taken by the insert
+ahead is seen through the one-cycle forward (X4). The patched copy is
+synthesized with release 1.1's settings and is the reference of
+equivalence; its benches add a ``flags`` test at the slice and a
+``revision`` test at the top, which join one run of each level's list,
+since a list holds at most 12 runs.
+
+Edit. The ECO is an edit of release 1.1's ECO netlist at the named terms,
+not a diff against the new synthesis, which names gates and nets afresh
+(X2). Each edit names the gates of release 1.1 that it expects, with their
+connections, and stops on any other start. The slice needs one rewire and
+three spares; the top eleven spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Term
+     - Edit
+   * - slice
+     - no slot (bit 50)
+     - the key-limit input (A3) of the flag's AO32 moves to the term's reset input, which A1 already reads
+   * - slice
+     - offset (bit 49)
+     - NAND2 of not-key-drop and not-no-slot, OAI21 with no offset room or no block, NAND2 with the held flag into A1 of the flag's OA21
+   * - top
+     - ``address_mapped``
+     - two NAND2 and a NOR2 decode the low nibble 0x1, AOI21 with bits 7:4 zero and the old term, INV into the OR5 that sets bit 6
+   * - top
+     - read data
+     - NAND2 and NOR2 form the read strobe at 0x01; bits 1 and 8 of the frame word take it through NOR2 and INV
+
+The ring node stands in the gap between slices 2 and 3, whose clusters hold
+AOI22, OAI22 and inverters only. The nearest NAND2 and NOR2 stand in the
+north channel, up to 95 um off, and the first edit that took them broke the
+slew limit on 21 pins. So at the top a NAND2 is built as an AOI22, a NOR2 as
+an OAI22 and the AOI21 as an AOI22, each with an input on both pins of a
+pair, all from the gap.
+
+The late inputs of the slice (``found`` and the forwarded slot state) already
+enter the existing drop gates, so the new term joins the flag register's own
+OA21 on the input beside them. A gate takes the nearest free spare of its
+kind to the pins it joins, a spare being free while its inputs hang on its
+cluster's tie and its output is open; the edit is written from the registers
+back, so that each spare lies near what it feeds.
+
+Routing. The router's incremental detailed route also reroutes untouched
+nets near the new wires, clock trunks among them, and keeps no wire marked
+fixed (X1). Only the nets whose pins changed lose their wires. In a copy of
+the edited layout every other routed signal net becomes special wiring,
+shape for shape, so the router sees them as obstacles, routes the touched
+nets alone on the level's signal layers, and touches no clock net; only
+their routes are spliced back into the edited layout. A script of ours
+checks that the result differs from release 1.1's ECO DEF in the touched
+nets' entries alone.
+
+Timing. Every timing figure of the stage reads the open extractor's
+parasitics with the updated rules, as sign-off reads them, at both levels,
+and so do the slice's metal views (Liberty at SS, TT and FF, one corner a
+session; LEF and pins are release 1.0's). The stage times release 1.1's ECO
+the same way before the edit. No delay cell can be added, so a hold miss
+could only be mended by a spare buffer or by routing; none arose.
+
+Checks. Each level has a sign-off configuration of its own
+(``pib_slice_metal``, ``kokum_pib_metal``) with the locked limits, the
+updated LEF and rules at every corner, the patched copy as its design, its
+synthesis as the reference, and a frozen table on release 1.1's ECO DEF that
+keeps ports, pins, pin order, outline, clock tree and base layers; the logic
+is left out, since the function changes, and rests on equivalence. Its goals
+bar any added, removed, resized or moved cell. The release checks of 1.2 are
+those of 1.1 on the metal layouts, and ``make signoff`` judges release 1.1
+and then 1.2.

@@ -194,9 +194,41 @@ RTL that carries the mutant, and to pass on the RTL:
    * - top: ``w_first`` held high in the first-offset select of offset SRAM 1 in slice 0
      - ``chains+close_repeat``: a dropped repeat or a queued repeat of a key whose count is 1 mod 4 overwrites its last offset
 
+Release 1.2
+-----------
+
+Release 1.2's benches are the frozen ones with a patch in ``eco/`` that make
+applies to a copy (Kokum-PIB plan, Metal-only ECO). The model sets every
+trailer flag whose condition holds for a dropped new key, judged on the slice
+as it stood before the insert. Each level's run list already holds the 12 runs
+that sign-off takes, so the new tests join a run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Run
+     - Stimulus and check
+     - Requirement
+   * - slice ``flags`` (run as ``stash+flags``)
+     - Eleven chunks, each with one drop case: each flag alone (a free block missing with 127 keys on all 128 blocks), key limit with no slot, key limit with the offset limit reached, no slot with no free block, all three, and three cases of two new keys of one bucket one cycle apart where the first takes the last stash entry (and, in two of them, the last key and offset or the last block). The end word's flags and dropped count and ``STATUS`` in and after the chunk are checked against given values and the model.
+     - Every flag whose condition holds; the second key sees the first only through the forward (X4)
+   * - top ``revision`` (run as ``ring_regs+revision``)
+     - ``REVISION`` read, written three times (all ones, zero, random) and read again, each frame's bit 6 and value given by the test; 0x02 to 0x07 read, written and read (0, bit 6 set); ``ID``, ``CHUNKS`` and ``REVISION`` read at the end. ``ring_regs`` also writes and reads ``REVISION``.
+     - ``REVISION`` read-only and mapped (X3)
+
+Each new case was seen to fail on release 1.1. On the frozen RTL, ``flags``
+fails in the five cases with more than one flag and passes the six others,
+and ``revision`` fails on 18 checks. On release 1.1's ECO netlists the
+sign-off command's gate-level runs fail at the new runs alone (run record
+"Metal-only ECO").
+
 Not covered
 -----------
 
+* The top bench reports a failed check as a ``BENCH FAIL`` line and exits 0;
+  the sign-off command reads the line, but a run judged by its exit code
+  alone would pass.
 * The bucket-write latency of 8 and 9 edges cannot be seen at the slice's ports
   and is left to the RTL's assertion.
 * The stream's word rate is not checked. The interface allows idle cycles
