@@ -13,6 +13,7 @@ REF_RUN    := gatesyn ref
 EQUIV_RUN  := eqcheck
 
 export FLOW_HOOKS    := $(CURDIR)/tools/hooks
+export METAL_ROUTE_CHECK := $(CURDIR)/tools/metal_route_check.tcl
 export SYNTH_THREADS := $(THREADS)
 
 # EQUIVALENCE
