@@ -19,6 +19,30 @@ foreach macro $::env(MACRO_LEFS) {
 read_def $held
 set block [ord::get_db_block]
 
+# KEEPOUTS
+# Boxes where the check of an earlier round found a touched net breaking a
+# rule against a held one (metal_check.tcl).
+set dbu [$block getDbUnitsPerMicron]
+set keepout_file $out_dir/keepouts.txt
+set keepouts 0
+if {[file exists $keepout_file]} {
+  set in [open $keepout_file]
+  foreach line [split [string trim [read $in]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer x0 y0 x1 y1
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      error "metal_route: no layer $layer in keepout '$line'"
+    }
+    odb::dbObstruction_create $block $tech_layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    incr keepouts
+  }
+  close $in
+}
+
 set_routing_layers -signal $routing_layers
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
@@ -78,6 +102,7 @@ puts $out "nets_unrouted [llength $open_nets]"
 puts $out "drc_count $drc_count"
 puts $out "drc_among_held_nets $drc_held"
 puts $out "antenna_violations $antennas"
+puts $out "keepouts $keepouts"
 close $out
 if {[llength $open_nets] || $drc_count || $antennas} {
   error "metal_route: [llength $open_nets] nets unrouted, $drc_count DRC violations, $antennas antenna violations"

@@ -64,6 +64,8 @@ $(METAL_LEVELS:%=metal-synth-%): metal-synth-%: $(B)/%_metal/synth/netlist.done
 # touched nets unrouted. The hold step makes every other signal net special
 # in a copy, so that the router routes the touched nets alone and moves no
 # other wire, and only their routes are spliced back into the edited layout.
+# The router then checks the spliced layout, and a violation that names a
+# touched net keeps the next route out of that place, for up to three rounds.
 # The finish step reads the result, and every timing figure of the stage
 # reads the open extractor's parasitics with the kit update's rules.
 METAL_VIEWS := $(B)/pib_slice_metal/views
@@ -99,8 +101,8 @@ metal_rcx = PLATFORM_DIR=$(abspath $(METAL_KIT)) MACRO_LEFS="$(METAL_LEFS_$*)" R
 # $(call metal_step,LOG,COMMAND) keeps the step's log and shows its tail on failure
 metal_step = $(2) > $(B)/$*_metal/$(1).log 2>&1 || { tail -30 $(B)/$*_metal/$(1).log; exit 1; }
 
-METAL_SOURCES = flow/metal.tcl flow/metal/$*.tcl flow/metal_hold.py flow/metal_route.tcl flow/metal_finish.tcl \
-                flow/metal_timing.tcl flow/incremental.tcl flow/extract_rcx.tcl scripts/metal/splice_def.py \
+METAL_SOURCES = flow/metal.tcl flow/metal/$*.tcl flow/metal_hold.py flow/metal_route.tcl flow/metal_check.tcl flow/metal_finish.tcl \
+                flow/metal_timing.tcl flow/incremental.tcl flow/extract_rcx.tcl scripts/metal/splice_def.py tools/metal_route_check.tcl \
                 flow/merge_gds.py scripts/metal.mk $(CORNER_FLOW) $(ECO_KIT_FILES) \
                 $(METAL_LEFS_$*) $(METAL_LIBS_SS_$*) $(METAL_LIBS_FF_$*)
 
@@ -114,9 +116,16 @@ $(METAL_LEVELS:%=$(B)/%_metal/final.gds): $(B)/%_metal/final.gds: $(B)/%_metal/m
 	rm -f $@ $(B)/$*_metal/final.def $(B)/$*_metal/final.odb
 	$(call metal_step,edit,$(METAL_ENV) $(PNR_RUN) flow/metal.tcl)
 	$(call metal_step,hold,$(METAL_ENV) openroad -python -exit -threads $(THREADS) flow/metal_hold.py)
-	$(call metal_step,route,$(METAL_ENV) $(PNR_RUN) flow/metal_route.tcl)
-	$(call metal_step,splice,$(PYTHON) scripts/metal/splice_def.py --start $(B)/$*_eco/final.def \
-	  $(B)/$*_metal/edited.def $(B)/$*_metal/routed.def $(B)/$*_metal/touched_nets.txt $(B)/$*_metal/final.def)
+	rm -f $(B)/$*_metal/keepouts.txt
+	for round in 1 2 3; do \
+	  $(call metal_step,route_$$round,$(METAL_ENV) $(PNR_RUN) flow/metal_route.tcl) && \
+	  $(call metal_step,splice_$$round,$(PYTHON) scripts/metal/splice_def.py --start $(B)/$*_eco/final.def \
+	    $(B)/$*_metal/edited.def $(B)/$*_metal/routed.def $(B)/$*_metal/touched_nets.txt $(B)/$*_metal/final.def) && \
+	  $(call metal_step,check_$$round,$(METAL_ENV) $(PNR_RUN) flow/metal_check.tcl) || exit 1; \
+	  cat $(B)/$*_metal/reports/metal_check_summary.txt; \
+	  if grep -q '^violations_touched 0$$' $(B)/$*_metal/reports/metal_check_summary.txt; then break; fi; \
+	  if [ $$round = 3 ]; then echo "metal: touched nets still break routing rules after 3 rounds"; exit 1; fi; \
+	done
 	$(call metal_step,finish,$(METAL_ENV) $(PNR_RUN) flow/metal_finish.tcl)
 	$(call metal_step,rcx_final,$(call metal_rcx,$(B)/$*_metal/final.def,$(B)/$*_metal/final_ss.spef))
 	cp $(B)/$*_metal/final_ss.spef $(B)/$*_metal/final_tt.spef
