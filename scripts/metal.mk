@@ -223,3 +223,7 @@ $(METAL_LEVELS:%=picture-metal-%): picture-metal-%: $(B)/%_metal/final.gds
 	  DESIGN_TOP=$* MACRO_LEFS="$(METAL_LEFS_$*)" QT_QPA_PLATFORM=offscreen LEVEL_DEF=$(B)/$*_metal/final.def \
 	  openroad -no_splash -gui flow/picture.tcl > $(B)/$*_metal/picture.log 2>&1 && ! grep -q GUI-0078 $(B)/$*_metal/picture.log \
 	  || { tail -20 $(B)/$*_metal/picture.log; exit 1; }
+
+# Sign-off of a metal level reads the patched copy's design description and
+# its synthesis, which the layout stage itself does not need.
+$(METAL_LEVELS:%=signoff-%_metal): signoff-%_metal: $(B)/%_metal/synth/netlist.done
