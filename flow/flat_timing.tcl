@@ -124,7 +124,9 @@ switch $link {
 }
 
 # Drivers left without parasitics are allowed only where nothing is timed
-# on their net: a tie cell, or an output that drives no load.
+# on their net: a tie cell, or an output or input port that drives no load.
+# The open extractor leaves out the net of an unread input port, which the
+# layout tool's extraction writes with no wire.
 tee -quiet -variable text {report_parasitic_annotation -report_unannotated}
 set left_out {}
 foreach line [split $text "\n"] {
@@ -132,12 +134,16 @@ foreach line [split $text "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    error "flat timing: unannotated driver $name is not a pin"
+  set cell ""
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet -of_objects [get_ports $name]]
+  } else {
+    error "flat timing: unannotated driver $name is not a pin or a port"
   }
-  set net [get_nets -quiet -of_objects $pin]
   set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {$loads > 0 && ![string match TIE* $cell]} {
     lappend left_out $name
   }

@@ -188,7 +188,7 @@ check-own-cases:
 	@failed=; \
 	  for target in $(OWN_LEVELS:%=check-case-fourstate-%) check-case-cells $(OWN_LEVELS:%=check-case-scan-%) check-case-gds \
 	                check-case-ir-share check-case-correlate check-case-kit check-case-frozen check-case-cells-eco \
-	                check-case-pin-order check-case-boundary check-case-pins check-case-metal-splice; do \
+	                check-case-pin-order check-case-boundary check-case-pins check-case-metal-splice check-case-flat-release; do \
 	    $(MAKE) --no-print-directory -f $(OWN_TOP_MAKEFILE) $$target || failed="$$failed $$target"; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "bad-input cases failed:$$failed"; exit 1; fi; \

@@ -1,7 +1,8 @@
 B      ?= build
 PYTHON ?= python3
 
-.PHONY: handoff handoff-frozen handoff-eco pin-order check-pin-order check-case-pin-order
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal pin-order check-pin-order check-pin-order-eco \
+        check-pin-order-metal check-case-pin-order
 
 # HAND-OFF
 # The hand-off takes the releases as they were built and starts no stage of
@@ -9,17 +10,16 @@ PYTHON ?= python3
 # target that builds it.
 HANDOFF          := $(B)/handoff
 HANDOFF_WORK     := $(HANDOFF)/work
-HANDOFF_RELEASES := frozen eco
+HANDOFF_RELEASES := frozen eco metal
 HANDOFF_CORNERS  := ss tt ff
 RELEASE_FILES    := final.odb final.gds final.v $(HANDOFF_CORNERS:%=final_%.spef)
 
-RELEASE_SUFFIX_frozen :=
-RELEASE_SUFFIX_eco    := _eco
+# Each release's folder under $(B) comes from release_dir in
+# scripts/release.mk, and the make target that builds it from here.
+$(if $(value release_dir),,$(error scripts/handoff.mk reads release_dir from scripts/release.mk, which must come first))
 RELEASE_TARGET_frozen := final
 RELEASE_TARGET_eco    := eco
-
-# $(call release_dir,LEVEL,RELEASE)
-release_dir = $(B)/$(1)$(RELEASE_SUFFIX_$(2))
+RELEASE_TARGET_metal  := metal
 
 # Files of LEVEL in a release folder, in the order of the manifest.
 handoff_files = $(1).gds $(1).v $(HANDOFF_CORNERS:%=$(1)_%.spef) $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) \
@@ -50,13 +50,19 @@ release_check = for file in $(RELEASE_FILES); do \
 # The top of a release must have been built with the slice views that the
 # hand-off writes for that release. A top placed against other views would
 # go out with a timing model of the slice that it was never timed with.
+# Every release's top reads the frozen slice LEF, since no ECO moves a pin,
+# so the LEF is compared with that one and the Liberty views with the
+# release's own.
+TOP_LEF          = $(VIEWS)/pib_slice.lef
 TOP_VIEWS_frozen = $(VIEWS)
 TOP_VIEWS_eco    = $(B)/pib_slice_eco/views
+TOP_VIEWS_metal  = $(B)/pib_slice_metal/views
 
 # $(call views_check,RELEASE)
 views_check = for view in pib_slice.lef $(HANDOFF_CORNERS:%=pib_slice_%.lib); do \
-    cmp -s $(HANDOFF)/$(1)/$$view $(TOP_VIEWS_$(1))/$$view || { \
-      echo "hand-off $(1): $(HANDOFF)/$(1)/$$view differs from $(TOP_VIEWS_$(1))/$$view or one is missing,"; \
+    case $$view in *.lef) read=$(TOP_LEF) ;; *) read=$(TOP_VIEWS_$(1))/$$view ;; esac; \
+    cmp -s $(HANDOFF)/$(1)/$$view $$read || { \
+      echo "hand-off $(1): $(HANDOFF)/$(1)/$$view differs from $$read or one is missing,"; \
       echo "so the top of this release was not built with the slice that goes out with it"; exit 1; }; \
   done
 
@@ -109,23 +115,28 @@ endef
 $(foreach release,$(HANDOFF_RELEASES),$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(release),$(level)))))
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_release,$(release))))
 
-handoff: handoff-frozen handoff-eco
+handoff: $(HANDOFF_RELEASES:%=handoff-%)
 
 # PIN ORDER
 # The long edges of the top, generated from its final DEF into the document
-# that goes out with the hand-off, and compared between the releases.
-PIN_ORDER_FROZEN := $(B)/kokum_pib/final.def
-PIN_ORDER_ECO    := $(B)/kokum_pib_eco/final.def
-PIN_ORDER_DOC    := doc/pin_order.rst
+# that goes out with the hand-off, and compared between the frozen top and
+# the top of each ECO release. check-pin-order alone compares release 1.1's
+# two tops.
+PIN_ORDER_FROZEN   := $(B)/kokum_pib/final.def
+PIN_ORDER_RELEASES := eco metal
+PIN_ORDER_DOC      := doc/pin_order.rst
 
 pin-order: scripts/handoff/pin_order.py
 	@test -s $(PIN_ORDER_FROZEN) || { echo "$(PIN_ORDER_FROZEN) is missing, make final-kokum_pib builds it"; exit 1; }
 	$(PYTHON) scripts/handoff/pin_order.py write $(PIN_ORDER_FROZEN) --out $(PIN_ORDER_DOC)
 
-check-pin-order: scripts/handoff/pin_order.py
+check-pin-order: check-pin-order-eco
+
+$(PIN_ORDER_RELEASES:%=check-pin-order-%): check-pin-order-%: scripts/handoff/pin_order.py
 	@test -s $(PIN_ORDER_FROZEN) || { echo "$(PIN_ORDER_FROZEN) is missing, make final-kokum_pib builds it"; exit 1; }
-	@test -s $(PIN_ORDER_ECO) || { echo "$(PIN_ORDER_ECO) is missing, make eco-kokum_pib builds it"; exit 1; }
-	@$(PYTHON) scripts/handoff/pin_order.py compare $(PIN_ORDER_FROZEN) $(PIN_ORDER_ECO)
+	@test -s $(call release_dir,kokum_pib,$*)/final.def || { \
+	  echo "$(call release_dir,kokum_pib,$*)/final.def is missing, make $(RELEASE_TARGET_$*)-kokum_pib builds it"; exit 1; }
+	@$(PYTHON) scripts/handoff/pin_order.py compare $(PIN_ORDER_FROZEN) $(call release_dir,kokum_pib,$*)/final.def
 
 # Two pins of the north edge trade places in the second case file, which the
 # comparison must refuse, while a file compared with itself passes.

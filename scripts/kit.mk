@@ -99,37 +99,45 @@ check-case-cells-eco:
 	  if [ -n "$$failed" ]; then echo "check_cells.py gave the wrong verdict on:$$failed"; exit 1; fi
 
 # FROZEN LAYOUT
-# Macros, pins, outline and power grid of the ECO layout against the frozen
-# one, beside the sign-off's [frozen] table. Both DEFs are given on the
-# command line, for example
-#   make check-frozen-pib_slice FROZEN_DEF=<frozen DEF> ECO_DEF=<ECO DEF>
+# Macros, pins, outline and power grid of an ECO layout against the layout
+# it started from, beside the sign-off's [frozen] table. The start may itself
+# be an ECO, as release 1.1's ECO is for the metal ECO of release 1.2. Both
+# DEFs are given on the command line, for example
+#   make check-frozen-pib_slice FROZEN_DEF=<start DEF> ECO_DEF=<ECO DEF>
+# FROZEN_OPTIONS=--every-cell also holds every other cell, fill and spares
+# included, to its master and place, as a metal-only ECO must.
 FROZEN_MACROS_pib_slice := fakeram*
 FROZEN_MACROS_kokum_pib := pib_slice
+FROZEN_OPTIONS ?=
 
 check-frozen-%:
 	@test -n "$(FROZEN_DEF)" && test -n "$(ECO_DEF)" || { echo "check-frozen-$* needs FROZEN_DEF and ECO_DEF"; exit 1; }
 	@test -n "$(FROZEN_MACROS_$*)" || { echo "no macro pattern for $*"; exit 1; }
-	@$(PYTHON) scripts/kit/compare_frozen.py $(FROZEN_MACROS_$*:%=--macro '%') $(FROZEN_DEF) $(ECO_DEF)
+	@$(PYTHON) scripts/kit/compare_frozen.py $(FROZEN_OPTIONS) $(FROZEN_MACROS_$*:%=--macro '%') $(FROZEN_DEF) $(ECO_DEF)
 
 # A tiny frozen layout and four layouts against it: an ECO that passes (cells
 # resized, moved and added, the grid written in another order), a moved
-# macro, a shortened strap and a file cut inside SPECIALNETS.
+# macro, a shortened strap and a file cut inside SPECIALNETS. Held cell by
+# cell, the same ECO must fail, while a metal-only edit of the ECO, which
+# wires its spare, passes against the ECO.
 FROZEN_CASES := $(KIT_OUT)/cases/frozen
 
-# $(call frozen_case,NAME,STATUS,MESSAGE)
-frozen_case = log=$(FROZEN_CASES)/$(1).log; \
-  $(PYTHON) scripts/kit/compare_frozen.py --macro 'fakeram*' tests/cases/frozen_start.def tests/cases/frozen_$(1).def \
+# $(call frozen_case,START,NAME,OPTIONS,STATUS,MESSAGE)
+frozen_case = log=$(FROZEN_CASES)/$(2)$(3).log; \
+  $(PYTHON) scripts/kit/compare_frozen.py $(3) --macro 'fakeram*' tests/cases/frozen_$(1).def tests/cases/frozen_$(2).def \
     > $$log 2>&1; status=$$?; \
-  echo "compare_frozen.py on frozen_$(1).def: exit $$status, expected $(2): $$(tail -1 $$log)"; \
-  if [ $$status -ne $(2) ] || ! grep -qF '$(3)' $$log; then cat $$log; failed="$$failed $(1)"; fi
+  echo "compare_frozen.py $(3) on frozen_$(2).def: exit $$status, expected $(4): $$(tail -1 $$log)"; \
+  if [ $$status -ne $(4) ] || ! grep -qF '$(5)' $$log; then cat $$log; failed="$$failed $(2)$(3)"; fi
 
 check-case-frozen:
 	@rm -rf $(FROZEN_CASES) && mkdir -p $(FROZEN_CASES)
 	@failed=; \
-	  $(call frozen_case,eco,0,FROZEN PASS); \
-	  $(call frozen_case,moved,1,macro u_ram: fakeram_256x64 FIXED ( 2000 2000 ) N became fakeram_256x64 FIXED ( 2000 2270 ) N); \
-	  $(call frozen_case,strap,1,VSS: wires and vias differ$(comma) 1 removed and 1 added); \
-	  $(call frozen_case,truncated,2,ends inside SPECIALNETS); \
+	  $(call frozen_case,start,eco,,0,FROZEN PASS); \
+	  $(call frozen_case,start,moved,,1,macro u_ram: fakeram_256x64 FIXED ( 2000 2000 ) N became fakeram_256x64 FIXED ( 2000 2270 ) N); \
+	  $(call frozen_case,start,strap,,1,VSS: wires and vias differ$(comma) 1 removed and 1 added); \
+	  $(call frozen_case,start,truncated,,2,ends inside SPECIALNETS); \
+	  $(call frozen_case,start,eco,--every-cell,1,cells: 1 added$(comma) 0 removed$(comma) 1 resized$(comma) 1 moved of 2); \
+	  $(call frozen_case,eco,metal,--every-cell,0,FROZEN PASS 3 cells); \
 	  if [ -n "$$failed" ]; then echo "compare_frozen.py gave the wrong verdict on:$$failed"; exit 1; fi
 
 # EXTRACTION WITH BOTH RULES

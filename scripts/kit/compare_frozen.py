@@ -22,15 +22,17 @@ class Layout:
         self.header = {}
         self.vias = {}
         self.components = []
+        self.cells = {}
         self.pins = []
         self.special = {}
         self.counts = {}
 
 
 # READING
-# Only the header, the via definitions, the components, the pins and the
-# special nets are kept. Every statement of those sections is counted against
-# the number that opens the section, so a cut file fails.
+# Only the header, the via definitions, the macros, the pins and the special
+# nets are kept, and the other cells only when asked. Every statement of
+# those sections is counted against the number that opens the section, so a
+# cut file fails.
 def statements(lines, path, section, opening):
     words = opening.split()
     if len(words) != 3 or words[2] != ";" or not words[1].isdigit():
@@ -134,7 +136,7 @@ def component(tokens):
     return name, master, place, halo
 
 
-def read_layout(path, macro_patterns, supplies):
+def read_layout(path, macro_patterns, supplies, every_cell=False):
     layout = Layout(path)
     try:
         handle = open(path, encoding="utf-8", errors="strict")
@@ -161,6 +163,11 @@ def read_layout(path, macro_patterns, supplies):
                         raise DefError(f"{path}: component without a master: {' '.join(tokens)}")
                     if any(fnmatch.fnmatchcase(tokens[1], pattern) for pattern in macro_patterns):
                         layout.components.append(component(tokens))
+                    elif every_cell:
+                        name, master, place, _halo = component(tokens)
+                        if name in layout.cells:
+                            raise DefError(f"{path}: component {name} is given twice")
+                        layout.cells[name] = (master, place)
                 layout.counts["COMPONENTS"] = count
             elif keyword == "PINS":
                 for _, tokens in statements(lines, path, "PINS", line):
@@ -206,7 +213,7 @@ def show_lines(label, items):
     return lines
 
 
-def compare(frozen, eco, supplies):
+def compare(frozen, eco, supplies, every_cell=False):
     faults = []
 
     for keyword in ("DESIGN", "UNITS", "DIEAREA"):
@@ -226,6 +233,25 @@ def compare(frozen, eco, supplies):
             new_master, new_place, new_halo = after[name]
             faults.append(f"macro {name}: {old_master} {' '.join(old_place)} {' '.join(old_halo)}".rstrip()
                           + f" became {new_master} {' '.join(new_place)} {' '.join(new_halo)}".rstrip())
+
+    # CELLS
+    # A metal-only change keeps every cell, fill and spares included, where
+    # its start put it, and with the same master.
+    if every_cell:
+        added = [f"{name} {eco.cells[name][0]}" for name in eco.cells.keys() - frozen.cells.keys()]
+        removed = [f"{name} {frozen.cells[name][0]}" for name in frozen.cells.keys() - eco.cells.keys()]
+        resized, moved = [], []
+        for name in frozen.cells.keys() & eco.cells.keys():
+            (old_master, old_place), (new_master, new_place) = frozen.cells[name], eco.cells[name]
+            if old_master != new_master:
+                resized.append(f"{name} {old_master} became {new_master}")
+            if old_place != new_place:
+                moved.append(f"{name} {' '.join(old_place)} became {' '.join(new_place)}")
+        if added or removed or resized or moved:
+            faults.append(f"cells: {len(added)} added, {len(removed)} removed, {len(resized)} resized, "
+                          f"{len(moved)} moved of {len(frozen.cells)}")
+            for label, items in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+                faults.extend(show_lines(label, items))
 
     # PINS
     old_names = [name for name, _ in frozen.pins]
@@ -271,14 +297,18 @@ def main():
     parser.add_argument("--macro", action="append", required=True, metavar="PATTERN",
                         help="master name pattern of the macros, for example 'fakeram*'")
     parser.add_argument("--supply", action="append", metavar="NET", help="supply net (default VDD and VSS)")
+    parser.add_argument("--every-cell", action="store_true",
+                        help="hold every other component too, fill included, to its master and placement")
     arguments = parser.parse_args()
     supplies = arguments.supply or ["VDD", "VSS"]
 
     try:
-        frozen = read_layout(arguments.frozen, arguments.macro, supplies)
-        eco = read_layout(arguments.eco, arguments.macro, supplies)
+        frozen = read_layout(arguments.frozen, arguments.macro, supplies, arguments.every_cell)
+        eco = read_layout(arguments.eco, arguments.macro, supplies, arguments.every_cell)
         if not frozen.components:
             raise DefError(f"{arguments.frozen}: no component matches {' '.join(arguments.macro)}")
+        if arguments.every_cell and not frozen.cells:
+            raise DefError(f"{arguments.frozen}: no component other than the macros")
         for net in supplies:
             if net not in frozen.special:
                 raise DefError(f"{arguments.frozen}: no special net {net}")
@@ -293,13 +323,14 @@ def main():
     print(f"eco    {arguments.eco}: {len(eco.components)} macros, {len(eco.pins)} pins, "
           + ", ".join(f"{net} {sum(eco.special[net]['wires'].values())} wires and vias"
                       for net in supplies if net in eco.special))
-    faults = compare(frozen, eco, supplies)
+    faults = compare(frozen, eco, supplies, arguments.every_cell)
     for fault in faults:
         print(fault)
     if faults:
         print(f"FROZEN FAIL {arguments.eco} differs from {arguments.frozen}")
         return 1
-    print(f"FROZEN PASS macros, pins, outline and {' '.join(supplies)} as in {arguments.frozen}")
+    kept = f"{len(frozen.cells)} cells, macros" if arguments.every_cell else "macros"
+    print(f"FROZEN PASS {kept}, pins, outline and {' '.join(supplies)} as in {arguments.frozen}")
     return 0
 
 

@@ -1,0 +1,1 @@
+s/^setup_wns_ss_ps .*/setup_wns_ss_ps -2.0/

@@ -1,0 +1,1 @@
+/^u_slice3\/pst_data\[120\] .* hold /d
