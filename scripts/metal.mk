@@ -171,10 +171,12 @@ metal-kokum_pib: $(B)/kokum_pib_metal/final.gds
 # FUNCTION CHECKS OF THE PATCHED COPY
 # CI applies the patches and runs the sign-off command's lock, design and
 # bench checks on both metal configurations, each into a folder of its own.
+# The configurations name the kit update's copies at every corner, which the
+# design check reads, so those are written first.
 METAL_FUNCTION_CHECKS := lock,design,bench
 
 .PHONY: $(METAL_LEVELS:%=metal-function-%)
-$(METAL_LEVELS:%=metal-function-%): metal-function-%: $(METAL_DIR)/src.done
+$(METAL_LEVELS:%=metal-function-%): metal-function-%: $(METAL_DIR)/src.done $(ECO_KIT_FILES)
 	@mkdir -p $(B)/signoff
 	@log=$(B)/signoff/$*_metal.function.log; \
 	  signoff run signoff/$*_metal.toml --only $(METAL_FUNCTION_CHECKS) --out $(B)/signoff/$*_metal.function > $$log 2>&1; \
