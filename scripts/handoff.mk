@@ -52,7 +52,9 @@ release_check = for file in $(RELEASE_FILES); do \
 # go out with a timing model of the slice that it was never timed with.
 # Every release's top reads the frozen slice LEF, since no ECO moves a pin,
 # so the LEF is compared with that one and the Liberty views with the
-# release's own.
+# release's own. An ECO release's slice goes out with that LEF too: the
+# abstract that its SS session writes draws the changed wires near the edge,
+# and no top was placed with it.
 TOP_LEF          = $(VIEWS)/pib_slice.lef
 TOP_VIEWS_frozen = $(VIEWS)
 TOP_VIEWS_eco    = $(B)/pib_slice_eco/views
@@ -93,6 +95,7 @@ $(HANDOFF)/$(1)/$(2)_%.lib: $(HANDOFF_WORK)/$(1)/$(2).stamp
 
 $(HANDOFF_WORK)/$(1)/$(2).done: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib)
 	@test -s $(HANDOFF)/$(1)/$(2).lef || { echo "hand-off $(1): the SS session wrote no $(HANDOFF)/$(1)/$(2).lef"; exit 1; }
+	$(if $(and $(filter pib_slice,$(2)),$(filter-out frozen,$(1))),cp $(TOP_LEF) $(HANDOFF)/$(1)/$(2).lef)
 	cp $(call release_dir,$(2),$(1))/final.gds $(HANDOFF)/$(1)/$(2).gds
 	cp $(call release_dir,$(2),$(1))/final.v $(HANDOFF)/$(1)/$(2).v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call release_dir,$(2),$(1))/final_$(corner).spef $(HANDOFF)/$(1)/$(2)_$(corner).spef && ) true
