@@ -382,6 +382,42 @@ only, so every figure that rests on them is an estimate.
      - -
      - 0
      - not read
+   * - release 1.2 metal-only ECO (``c3c4e8b``, whole run ``pib_slice_metal`` in ``build/signoff``)
+     - slice
+     - metal
+     - +105.5 on the open extractor (sign-off +112.0)
+     - 0
+     - +8.6 (sign-off +8.8)
+     - -
+     - 0
+     - not read
+   * - release 1.2 metal-only ECO, NAND2 and NOR2 from the north channel (``c3c4e8b``)
+     - top
+     - metal
+     - +18.3 on the open extractor
+     - 0
+     - +5.2
+     - -
+     - 21 slew violations at sign-off
+     - not read
+   * - release 1.2 metal-only ECO, gates from the gap (``badec6b``, partial run stopped after routing)
+     - top
+     - metal
+     - +18.3 on the open extractor (sign-off +18.3)
+     - 0
+     - +6.2
+     - -
+     - 6 routing markers at sign-off
+     - not read
+   * - release 1.2 metal-only ECO with the route check (``b1efcc7``, whole run ``kokum_pib_metal``)
+     - top
+     - metal
+     - +18.3 on the open extractor (sign-off +17.8)
+     - 0
+     - +6.2 (sign-off +6.2)
+     - -
+     - 0
+     - not read
 
 Clean-checkout release run ``clean_93d4526``: ``make signoff`` on a fresh clone
 of commit ``93d4526`` with an empty build folder, on a new machine, started
@@ -476,6 +512,9 @@ holds the slices. The placed DEF of each level passes the early sign-off run
 - "Release 1.1 pins": the pins that release 1.1 had moved, and the list from release 1.0 that places them now.
 - "Release 1.1 ECO": the banned cells of the frozen release 1.1, their rebuild, the changed cells beside
   sign-off's count, and the top's hold miss.
+- "Metal-only ECO": release 1.2's edit at both levels, the spares it took, the touched nets beside sign-off's
+  rerouted nets, the route check, timing before and after on the open extractor, and the patched benches on
+  release 1.1's netlists.
 
 ``pib_slice_placed.png`` and ``kokum_pib_placed.png`` are written by
 ``make picture-pib_slice`` and ``make picture-kokum_pib`` (``flow/picture.tcl``)

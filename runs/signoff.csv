@@ -30,6 +30,21 @@ kokum_pib_eco,setup_slack_ns,0.018178
 kokum_pib_eco,synth_cells,33738
 kokum_pib_eco,timed_endpoints,60430
 kokum_pib_eco,wire_length_um,634318
+kokum_pib_metal,bench_drain_cycles,4801
+kokum_pib_metal,bench_records_per_cycle,2
+kokum_pib_metal,cell_area_um2,7484.56
+kokum_pib_metal,core_area_um2,174799
+kokum_pib_metal,die_area_um2,175043
+kokum_pib_metal,excepted_endpoints,23160
+kokum_pib_metal,exceptions,15
+kokum_pib_metal,hold_slack_ns,0.006195
+kokum_pib_metal,max_delays_ns,11
+kokum_pib_metal,period_ns,1
+kokum_pib_metal,power_mw,445.756
+kokum_pib_metal,setup_slack_ns,0.017846
+kokum_pib_metal,synth_cells,34560
+kokum_pib_metal,timed_endpoints,60430
+kokum_pib_metal,wire_length_um,634728
 pib_slice,bench_inserts_per_cycle,0.5
 pib_slice,cell_area_um2,4895.15
 pib_slice,core_area_um2,17937.9
@@ -59,3 +74,17 @@ pib_slice_eco,setup_slack_ns,0.111975
 pib_slice_eco,synth_cells,18976
 pib_slice_eco,timed_endpoints,46122
 pib_slice_eco,wire_length_um,193621
+pib_slice_metal,bench_inserts_per_cycle,0.5
+pib_slice_metal,cell_area_um2,4918.33
+pib_slice_metal,core_area_um2,17937.9
+pib_slice_metal,die_area_um2,17937.9
+pib_slice_metal,excepted_endpoints,18474
+pib_slice_metal,exceptions,11
+pib_slice_metal,hold_slack_ns,0.008844
+pib_slice_metal,max_delays_ns,11
+pib_slice_metal,period_ns,1
+pib_slice_metal,power_mw,53.5202
+pib_slice_metal,setup_slack_ns,0.111974
+pib_slice_metal,synth_cells,18988
+pib_slice_metal,timed_endpoints,46122
+pib_slice_metal,wire_length_um,193706

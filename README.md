@@ -24,6 +24,41 @@ the integration notes (Kokum-PIB integration notes). Runs are recorded in
 
 ## Status
 
+Release 1.2 is a metal-only functional ECO of release 1.1's ECO release: a
+dropped new key sets every trailer flag whose condition holds, and the top
+ring node maps a read-only `REVISION` register at 0x01 (Kokum-PIB plan,
+Metal-only ECO; Kokum-PIB interface). No standard cell is added, removed,
+resized or moved, fill included: the slice takes one rewire and 3 spares, the
+top 11 spares, and only the touched nets are routed again (run record
+"Metal-only ECO"). In the development build of commit `b1efcc7`,
+`pib_slice_metal` and `kokum_pib_metal` reach SIGNOFF PASS (29 and 30
+checks) with no cell added, removed, resized or moved, and the release checks
+of release 1.2 pass but for the IR share, which waits for both levels'
+reports of one build. Release 1.2 is **not yet declared**: its clean-checkout
+run of `make signoff` (`clean_73d2023`) is in progress.
+
+| Target | Specification | Slice, 1.1 ECO | Slice, 1.2 | Top, 1.1 ECO | Top, 1.2 |
+|---|---|---|---|---|---|
+| Setup and hold by sign-off | met | +112.0 / +8.8 ps | +112.0 / +8.8 ps | +18.2 / +6.6 ps | +17.8 / +6.2 ps |
+| Setup and hold in the stage, open extractor | within 5 ps of sign-off, or the cause | +107.5 / +8.6 ps | +105.5 / +8.6 ps | +18.3 / +6.5 ps | +18.3 / +6.2 ps |
+| Cells added, removed, resized, moved | 0 each | - | 0, 0, 0, 0 | - | 0, 0, 0, 0 |
+| Spares used, of those placed | - | - | 3 of 207 (2 NAND2, 1 OAI21) | - | 11 of 406 (4 AOI22, 4 OAI22, 3 INV) |
+| Nets rerouted (stage / sign-off) | only the touched nets | - | 14 / 14 | - | 26 / 26 |
+| Flat timing of both levels, setup / hold, open extractor | met | - | - | - | +18.2 / +0.4 ps |
+| Views against flat, 20 worst boundary paths | within 10 ps | - | - | - | func 0.1 ps setup and hold, shift hold 0.1 ps |
+| Static IR drop | 1% slice, 2% top, 3% in all | 0.48% | 0.48% | 1.25%, 1.73% with the slice's | 1.25%, 1.73% with the slice's |
+| Mutants, all / control | 26 of 30, 14 of 20 | 28 / 20 | 28 / 20 | 27 / 18 | 27 / 17 |
+| Coverage, lines / branches | 90% | 100% / 99.4% | 100% / 99.4% | 100% / 99.3% | 100% / 99.3% |
+| Power | - | 53.5 mW | 53.5 mW | 445.8 mW with the slices | 445.8 mW with the slices |
+
+The patched benches add a `flags` test at the slice and a `revision` test at
+the top, joined to one run of each level's list; they pass on the patched RTL
+and on both metal netlists and fail at their new cases alone on release
+1.1's ECO netlists. Flat timing of release 1.2 reads hold at +0.4 ps at FF on
+the top's `cap_close_req` output, a path that the edit does not touch, on
+the open extractor's parasitics (release 1.1's flat figures read the layout
+tool's own extraction).
+
 Release 1.1 is the design closed on the kit as it stood before the update,
 with the full-adder and majority cells that synthesis found worth their cost,
 and a kit-update ECO that rebuilds every one of them (Kokum-PIB plan, Kit
@@ -126,6 +161,18 @@ which sign-off reads at +18.2 ps.
 
 ## Open
 
+- Release 1.2: the top bench reports a failed check as a `BENCH FAIL` line
+  and exits 0, so only the sign-off command's reading of the text fails it.
+- Release 1.2: flat timing reads hold at +0.4 ps at FF on the top's
+  `cap_close_req` output, an untouched path, on the open extractor's
+  parasitics; release 1.1's flat timing on the same extractor was not run.
+- Release 1.2: the slice's worst setup reads 6.5 ps worse in the stage than
+  at sign-off (+105.5 against +112.0 ps), 2 ps of it at `offsets_stored[10]`
+  beside the new gates; the other worst endpoints differ by 4.4 to 6.8 ps as
+  they did on release 1.1's ECO (run record "Metal-only ECO").
+- The GDS merge writes a new file time into every GDS, so a rebuilt slice
+  needs its sign-off run again before the top's check of the levels passes.
+
 - Only the top's last hold repair reads the open extractor. Every other stage,
   the slice and both ECOs time with the layout tool's own extraction, which
   reads some nets lighter and some heavier than sign-off's: a capture clock
@@ -155,7 +202,8 @@ The test command, which CI runs from a clean clone through `.ci/run`, is
     make check
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-at both levels, the slice's flow through placement (failing on an unconstrained
+at both levels, its lock, design and bench checks of release 1.2's patched
+copy at both levels (make applies the patches in `eco/` first), the slice's flow through placement (failing on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence proof of that netlist against the RTL, the floorplan
 and scan target check, the early sign-off of both levels, and the project's own
@@ -169,9 +217,12 @@ Other targets:
 |---|---|
 | `make all` | both levels through placement and global route, and the pictures |
 | `make route-pib_slice final-pib_slice` | the slice's clock tree, routing, fill and GDS |
-| `make signoff` | both levels from a clean checkout to GDS, their whole sign-off and the own checks of the frozen release, then the kit-update ECO of both levels, their sign-off and the ECO release's checks, with a summary of verdicts |
+| `make signoff` | both levels from a clean checkout to GDS, their whole sign-off and the own checks of the frozen release, then the kit-update ECO of both levels, their sign-off and the ECO release's checks, then release 1.2's metal-only ECO of both levels, their sign-off and its release checks, with a summary of verdicts |
 | `make eco-pib_slice eco-kokum_pib` | the kit-update ECO on copies of the frozen databases |
-| `make handoff` | the hand-off views of both releases in `build/handoff/` (Kokum-PIB integration notes) |
+| `make metal-pib_slice metal-views metal-kokum_pib` | release 1.2: the metal-only ECO on copies of release 1.1's ECO databases, and the slice's metal views |
+| `make metal-src`, `make metal-synth-LEVEL` | the patched copy of the RTL and benches under `build/metal/src`, and its synthesis |
+| `make check-release-frozen`, `-eco`, `-metal` | each release's own checks (cells, pins, scan shift, IR share, flat timing with the boundary table, and for an ECO release the layout it started from and the pin order) |
+| `make handoff` | the hand-off views of the frozen, ECO and metal releases in `build/handoff/` (Kokum-PIB integration notes) |
 | `make pin-places PIN_SOURCE=DIR` | the pin lists of both levels from release 1.0's final DEFs in DIR |
 | `make correlate-LEVEL` | the flow's worst endpoints beside the last sign-off run's |
 | `make cell-table` | the plan's table of cells by unit |
