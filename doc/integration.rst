@@ -124,7 +124,7 @@ for each level, with ``LEVEL`` standing for ``pib_slice`` and ``kokum_pib``:
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - copies of the final extraction. The kit has one set of rules, so the three files of a release are the same.
    * - ``LEVEL.lef``
-     - abstract of the final database, written in the SS session. Shapes within 1 um of the edge stay as drawn.
+     - abstract of the final database, written in the SS session. Shapes within 1 um of the edge stay as drawn. The slice of the ECO and metal releases goes out with the frozen release's LEF, which every top reads, since no ECO moves a pin.
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing model of the final database on that corner's SPEF, one corner to a session with only that corner's libraries loaded, under ``constraints/LEVEL.views.sdc``
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``

@@ -613,7 +613,10 @@ shape for shape, so the router sees them as obstacles, routes the touched
 nets alone on the level's signal layers, and touches no clock net; only
 their routes are spliced back into the edited layout. A script of ours
 checks that the result differs from release 1.1's ECO DEF in the touched
-nets' entries alone.
+nets' entries alone. Special wiring has no line ends of its own, so the
+router cannot keep end-of-line rules against a held wire; it checks the
+spliced layout, and each violation that names a touched net becomes a
+keepout for the next route of the touched nets, for up to three rounds.
 
 Timing. Every timing figure of the stage reads the open extractor's
 parasitics with the updated rules, as sign-off reads them, at both levels,
