@@ -237,7 +237,7 @@ the commit named in the README.
    * - X2
      - A fresh synthesis of the patched RTL names gates and nets afresh, and release 1.1's ECO netlist already differs from its synthesis at every rebuilt cell and repair buffer, so a gate-level diff covers the whole fan-in of each flag and the ring node's read path, hundreds of gates against clusters of four spares.
      - medium
-     - The ECO is an edit of release 1.1's ECO netlist at the named terms (one rewire and 3 spares in the slice, 11 spares at the top), and equivalence proves it against the patched synthesis.
+     - The ECO is an edit of release 1.1's ECO netlist at the named terms (one rewire and 5 spares in the slice, 11 spares at the top), and equivalence proves it against the patched synthesis.
      - sign-off ``equiv`` and ``rtl`` of ``pib_slice_metal`` and ``kokum_pib_metal``; spares by kind and cluster in the run record "Metal-only ECO"
    * - X3
      - A ring write to 0x01 is unmapped in release 1.1 and sets bit 6; changing only the read case leaves the write setting bit 6, against the register rule for a read-only register.

@@ -205,6 +205,6 @@ A fix reaches the spares as a metal-only ECO on the routed database, as release
 1.2 does (``flow/metal.tcl``). The nearest free spare of each kind is found by
 query, its inputs are moved from the tie net to the logic, its output drives
 the changed load, and only the touched nets are routed again, every other wire
-staying as it was. Release 1.2 takes 3 spares of the slice and 11 of the top. No cell moves, so the base layers stay as released. A fix inside
+staying as it was. Release 1.2 takes 5 spares of the slice and 11 of the top. No cell moves, so the base layers stay as released. A fix inside
 the slice uses the slice's own spares and reaches all eight instances, which
 share one layout.

@@ -570,7 +570,7 @@ Edit. The ECO is an edit of release 1.1's ECO netlist at the named terms,
 not a diff against the new synthesis, which names gates and nets afresh
 (X2). Each edit names the gates of release 1.1 that it expects, with their
 connections, and stops on any other start. The slice needs one rewire and
-three spares; the top eleven spares:
+five spares; the top eleven spares:
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +583,7 @@ three spares; the top eleven spares:
      - the key-limit input (A3) of the flag's AO32 moves to the term's reset input, which A1 already reads
    * - slice
      - offset (bit 49)
-     - NAND2 of not-key-drop and not-no-slot, OAI21 with no offset room or no block, NAND2 with the held flag into A1 of the flag's OA21
+     - each inhibit of the flag's drop AND3 (key-limit drop, new key without a slot) takes an OR with the missing offset room or block: NAND2 gates whose other input is the late term, fed by a NOR2, a NAND2 and a NOR2 of registers
    * - top
      - ``address_mapped``
      - two NAND2 and a NOR2 decode the low nibble 0x1, AOI21 with bits 7:4 zero and the old term, INV into the OR5 that sets bit 6
@@ -598,9 +598,9 @@ slew limit on 21 pins. So at the top a NAND2 is built as an AOI22, a NOR2 as
 an OAI22 and the AOI21 as an AOI22, each with an input on both pins of a
 pair, all from the gap.
 
-The late inputs of the slice (``found`` and the forwarded slot state) already
-enter the existing drop gates, so the new term joins the flag register's own
-OA21 on the input beside them. A gate takes the nearest free spare of its
+The late inputs of the slice (``found`` and the forwarded slot state) enter
+the last new gate before the flag's drop AND3, whose other input is formed
+from registers. A gate takes the nearest free spare of its
 kind to the pins it joins, a spare being free while its inputs hang on its
 cluster's tie and its output is open; the edit is written from the registers
 back, so that each spare lies near what it feeds.
