@@ -8,10 +8,13 @@ ECO). The stage (``make metal-pib_slice metal-views metal-kokum_pib``) edits
 release 1.1's ECO netlist at the named terms with spares found by query,
 routes only the touched nets with every other signal net held as special
 wiring, splices their routes into the edited layout and times the result on
-the open extractor with the kit update's rules, as sign-off extracts. All
-figures below come from the development build of commit ``badec6b`` on 8
-threads, whose release 1.1 DEFs equal the signed-off ones (``0664cb2e...``
-slice ECO, ``3628b65e...`` top ECO); sign-off figures name their run.
+the open extractor with the kit update's rules, as sign-off extracts. The
+figures below come from the clean-checkout run ``clean_592ece7`` (``make
+signoff`` on a fresh clone of commit ``592ece7``, 8 threads), whose release
+1.1 DEFs equal the signed-off ones (``0664cb2e...`` slice ECO,
+``3628b65e...`` top ECO) and whose metal DEFs equal the development build's
+(``bd92a4c4...`` slice, ``89e01c3e...`` top); the first edits that were
+replaced name their commits.
 
 .. image:: kokum_pib_metal.png
 
@@ -32,7 +35,7 @@ Edit
      - A3 of the flag's AO32 (``_24266_``) moves from ``key_room`` (``net2049``) to the term's reset input (``net2026``), which A1 already reads
    * - slice
      - offset (flag bit 1, trailer bit 49)
-     - A1 of the flag's OA21 (``_21756_``) moves from the held flag to ``NAND2(QN, OAI21(~offset_room, ~block_free, NAND2(~key_drop, ~(new_key & ~slot_free))))``
+     - A of the flag's drop AND3 (``_21755_``) moves from ``~key_drop`` (``_11792_``) to ``NAND2(~found, NOR2(key_room, NAND2(c_valid, ok)))``, and B from ``_11795_`` to ``NAND2(new_key & ~slot_free, ok)``, where ``ok = NOR2(~offset_room, ~block_free)``
    * - top
      - ``address_mapped``
      - A of the OR5 that sets bit 6 (``_37132_``) moves from the old term (``_14679_``) to ``INV(AOI22(nibble, bits 7:4 zero, old term))``, where the nibble is 0x1 by two AOI22 and an OAI22
@@ -41,7 +44,12 @@ Edit
      - D of ``frame_word[1]`` and ``frame_word[8]`` moves to ``INV(OAI22(old D, read strobe at 0x01))``, the strobe by an AOI22 and an OAI22
 
 Each edit checks the master and connections of every gate it touches in
-release 1.1's netlist before it changes one. At the top a NAND2 is an AOI22
+release 1.1's netlist before it changes one. In the slice the late inputs
+(``found`` and the forwarded slot state) enter the last new gate before the
+flag's drop AND3. A first slice edit put them through three spares ahead of
+the flag's OA21 instead (``NAND2``, ``OAI21``, ``NAND2`` into A1, 149 ps on
+the U-stage path, +260.1 ps left); it signed off but did not follow the
+plan, and was replaced. At the top a NAND2 is an AOI22
 and a NOR2 an OAI22 with each input on both pins of a pair, because the
 clusters of the gap beside the ring node hold AOI22, OAI22 and inverters
 only. A first edit took NAND2 and NOR2 spares from the north channel, up to
@@ -58,20 +66,30 @@ now fails on any slew or capacitance violation beyond release 1.1's.
      - Cluster at (um)
      - From the logic it joins (um)
    * - slice
-     - offset held
-     - NAND2x1 ``spare_31_1``
-     - 31 (82.3, 82.1)
-     - 4.4
+     - room or slot (B)
+     - NAND2x1 ``spare_29_0``
+     - 29 (36.6, 82.4)
+     - 13.1
    * - slice
-     - offset room
-     - OAI21x1 ``spare_30_0``
-     - 30 (50.5, 86.7)
-     - 15.8
+     - room or key (A)
+     - NAND2x1 ``spare_24_1``
+     - 24 (37.0, 67.5)
+     - 20.1
    * - slice
-     - key limit or no slot
+     - key early
+     - NOR2x1 ``spare_24_2``
+     - 24 (37.2, 67.2)
+     - 8.8
+   * - slice
+     - valid and room
      - NAND2x1 ``spare_36_0``
      - 36 (51.6, 97.5)
-     - 14.5
+     - 28.8
+   * - slice
+     - offset room and block
+     - NOR2x1 ``spare_29_1``
+     - 29 (36.9, 82.4)
+     - 8.7
    * - top
      - word 1 set, clear
      - INVx2 ``spare_85_2``, OAI22x1 ``spare_85_1``
@@ -100,7 +118,7 @@ now fails on any slew or capacitance violation beyond release 1.1's.
 
 The distance is from the spare to the mean place of the cells on the nets it
 joins (a net's driver, or the cells already on a net of the edit). The slice
-keeps 204 free spares of 207 and the top 395 of 406.
+keeps 202 free spares of 207 and the top 395 of 406.
 
 Routing
 -------
@@ -114,10 +132,10 @@ Routing
      - Tie nets left with the tie alone
      - Sign-off ``nets_rerouted``
    * - slice
-     - 14
-     - 14
-     - 0
-     - 14 (``pib_slice_metal``)
+     - 17
+     - 16
+     - 1
+     - 17 (``pib_slice_metal``)
    * - top
      - 26
      - 24
@@ -139,7 +157,7 @@ slice's first round has none.
 The splice script compared each result with release 1.1's ECO DEF: the
 components, pins and special nets are equal line for line, and the only
 changed entries of the NETS section are the touched nets'. No clock net is
-among them. In the held copy, the router's report lists 24,748 (slice) and
+among them. In the held copy, the router's report lists 24,737 (slice) and
 47,047 (top) violations between held nets, which special wiring draws
 without the end extensions and minimum areas of their own wiring; none names
 a touched net, and the spliced layout, where the held nets are their own
@@ -162,7 +180,7 @@ on the spliced one.
    * - slice
      - setup at SS, worst
      - +107.5
-     - +105.5
+     - +105.8
    * - slice
      - hold at FF, worst
      - +8.6
@@ -170,11 +188,11 @@ on the spliced one.
    * - slice
      - ``flags[1]`` (U stage), setup at SS / hold at FF
      - +298.3 / +52.4
-     - +260.1 / +51.4
+     - +293.8 / +52.5
    * - slice
      - ``flags[2]`` (U stage), setup at SS / hold at FF
      - +372.3 / +46.1
-     - +366.1 / +68.3
+     - +366.0 / +78.7
    * - top
      - setup at SS, worst
      - +18.3
@@ -196,23 +214,24 @@ on the spliced one.
      - +6134.1 / +56.7
      - +6016.8 / +84.8
 
-The three spares of the offset flag add 149 ps to its U-stage path at SS
-(54.6, 54.5 and 39.5 ps), which keeps 260 ps. The slice's worst setup moves
-2 ps, at ``offsets_stored[10]``, which reads ``~offset_room`` and
-``~block_free`` beside the new OAI21. The top's worst hold moves 0.3 ps: the
+The offset flag's U-stage path loses 4.5 ps at SS, since its late inputs
+pass one spare NAND2 where they passed an inverter, and keeps 293.8 ps. The
+slice's worst setup moves 1.7 ps, at ``offsets_stored[10]``, which reads
+``~offset_room`` and ``~block_free`` beside the new NOR2. The top's worst hold moves 0.3 ps: the
 new wires run beside a branch of the clock trunk in the gap, whose wires are
 unchanged, and their coupling slows that branch at the capture side of
 ``u_top_ring.u_cfg_push.received[6]``. The first top edit, with its long
 north-channel wires, had cost 1.3 ps there.
 
-Both levels sign off in the development build (whole runs with
-``--record``, ``build/signoff``): ``pib_slice_metal`` SIGNOFF PASS, 29
-checks, setup +112.0 ps and hold +8.8 ps; ``kokum_pib_metal`` SIGNOFF PASS,
-30 checks, setup +17.8 ps and hold +6.2 ps, 0.4 ps below release 1.1's ECO
-at both. Sign-off excerpt::
+Both levels sign off in ``clean_592ece7``: ``pib_slice_metal`` SIGNOFF
+PASS, 29 checks, setup +112.0 ps and hold +8.8 ps, as release 1.1's ECO;
+``kokum_pib_metal`` SIGNOFF PASS, 30 checks, setup +17.9 ps and hold +6.2
+ps, 0.3 and 0.4 ps below release 1.1's ECO. Their recorded figures came from
+whole ``--record`` runs of the development build, which the clean run's
+record checks matched. Sign-off excerpt::
 
-  SIGNOFF PASS pib_slice_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS kokum_pib_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS pib_slice_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS kokum_pib_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
   frozen: ports, pins, pin_order, outline, clock_tree, base_layers 0 changes (both)
   goals: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 (at most 0, both)
   figures: nets_rerouted 14 (slice), 26 (top)
@@ -228,10 +247,10 @@ generated into Flow against sign-off, ``correlation_pib_slice_metal.rst`` and
      - Setup at SS
      - Hold at FF
    * - slice
-     - +105.5 against +112.0 (-6.5)
+     - +105.8 against +112.0 (-6.2)
      - +8.6 against +8.8 (-0.2)
    * - top
-     - +18.3 against +17.8 (+0.5)
+     - +18.3 against +17.9 (+0.4)
      - +6.2 against +6.2 (0.0)
 
 At the top the two agree within 0.5 ps on every one of the ten worst setup
@@ -239,21 +258,26 @@ and hold endpoints at SS. In the slice the flow reads the ten worst setup
 endpoints (``drops[*]`` and ``offsets_stored[*]``, counts after the key
 compare) 0.5 to 6.8 ps slower than sign-off, over the 5 ps asked at five of
 them. The flow read release 1.1's ECO the same way before the edit (+107.5
-against +112.0, -4.5 ps at ``drops[5]``), and the edit adds 2 ps at
+against +112.0, -4.5 ps at ``drops[5]``), and the edit adds 1.7 ps at
 ``offsets_stored[10]`` in the flow's reading, which sign-off reads at
-+112.3 ps. The cause of the gap between the two timers on these paths was
-not traced; hold agrees within 0.2 ps.
++112.6 ps. On ``drops[5]`` the two path reports agree cell by cell, in
+input slew, load and the clock sides, but for the OA331 ``_21729_`` near the
+end, which the flow reads 4.3 ps slower (64.5 against 60.2 ps) with the same
+22.8 ps input slew and 2.34 fF load. Its A1 and B1 share one net, and the
+cell's Liberty gives the arcs from A1 and B1 by the state of the other
+inputs (``when`` conditions); the two timers take a different one of those
+arcs. The gap is the timers' own, and the edit does not widen it; hold
+agrees within 0.2 ps.
 
 Release checks
 --------------
 
-``make check-release-metal`` on the development build passed every part but
-the IR share, which needs both levels' sign-off reports of one build (the
-clean-checkout run judges it): no banned cell, SLVT 0.01% (slice) and 4.60%
+``make check-release-metal`` passed in ``clean_592ece7``: IR share 1.73%
+VDD and 1.46% VSS of 3% (slice 0.48% and top 1.25% VDD); no banned cell, SLVT 0.01% (slice) and 4.60%
 (top); every signal pin as release 1.0 placed it; every chain of both metal
 netlists shifted; every cell, macro, pin and supply net as in release 1.1's
 ECO; the long edges' pin order as the frozen top's. Flat timing of both
-levels on the metal parasitics reads +18.2 ps of setup at SS and +0.4 ps of
+levels on the metal parasitics reads +18.3 ps of setup at SS and +0.4 ps of
 hold at FF in both modes, its worst hold path from
 ``u_control.close_request`` to the output ``cap_close_req``, which the edit
 does not touch; the slice views read the 20 worst boundary paths of func

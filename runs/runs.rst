@@ -382,10 +382,19 @@ only, so every figure that rests on them is an estimate.
      - -
      - 0
      - not read
-   * - release 1.2 metal-only ECO (``c3c4e8b``, whole run ``pib_slice_metal`` in ``build/signoff``)
+   * - release 1.2 metal-only ECO, late inputs through three spares (``c3c4e8b``, whole run ``pib_slice_metal`` in ``build/signoff``)
      - slice
      - metal
      - +105.5 on the open extractor (sign-off +112.0)
+     - 0
+     - +8.6 (sign-off +8.8)
+     - -
+     - 0
+     - not read
+   * - release 1.2 metal-only ECO, late inputs into the last new gate (``592ece7``, partial run ``quick_slice``)
+     - slice
+     - metal
+     - +105.8 on the open extractor (sign-off +112.0)
      - 0
      - +8.6 (sign-off +8.8)
      - -
@@ -409,7 +418,7 @@ only, so every figure that rests on them is an estimate.
      - -
      - 6 routing markers at sign-off
      - not read
-   * - release 1.2 metal-only ECO with the route check (``b1efcc7``, whole run ``kokum_pib_metal``)
+   * - release 1.2 metal-only ECO with the route check (``b1efcc7``, whole run ``kokum_pib_metal``; ``clean_592ece7`` +17.9)
      - top
      - metal
      - +18.3 on the open extractor (sign-off +17.8)
@@ -470,6 +479,29 @@ all four), the own checks and both releases' checks pass, and make ended
   SIGNOFF PASS pib_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
   SIGNOFF PASS kokum_pib: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
   SIGNOFF PASS kokum_pib_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Clean-checkout release run ``clean_592ece7``: ``make signoff`` on a fresh
+clone of commit ``592ece7`` with an empty build folder, from 05:31 to 07:37
+UTC on 2026-12-24 (8 threads, 125 min 52 s), the release run of release 1.2
+that the README names. It built release 1.1 again with its signed-off final
+DEFs (``e8d36f15...``, ``fb833a63...``, ``0664cb2e...``, ``3628b65e...``),
+then release 1.2's metal ECO with the development build's DEFs
+(``bd92a4c4...`` slice, ``89e01c3e...`` top); every recorded figure was
+within sign-off's tolerance, every own and release check of both releases
+passed, and make ended ``sign-off passed``. ``make handoff`` then wrote the
+three releases. Sign-off excerpt::
+
+  SIGNOFF PASS pib_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS kokum_pib: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS pib_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS kokum_pib_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS pib_slice_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS kokum_pib_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Two earlier clean-checkout runs of release 1.2 (``73d2023``, ``8eb27c3``)
+were stopped in their release 1.1 part: the first lacked the recorded
+figures of the metal configurations, the second the slice edit that the plan
+asks for. Their results are not used.
 
 An earlier clean-checkout run of ``75fc464`` (``clean_75fc464``, before the pin
 fix) was stopped after its slice's SIGNOFF PASS, once the pins of release 1.1

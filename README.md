@@ -28,23 +28,41 @@ Release 1.2 is a metal-only functional ECO of release 1.1's ECO release: a
 dropped new key sets every trailer flag whose condition holds, and the top
 ring node maps a read-only `REVISION` register at 0x01 (Kokum-PIB plan,
 Metal-only ECO; Kokum-PIB interface). No standard cell is added, removed,
-resized or moved, fill included: the slice takes one rewire and 3 spares, the
+resized or moved, fill included: the slice takes one rewire and 5 spares, the
 top 11 spares, and only the touched nets are routed again (run record
-"Metal-only ECO"). In the development build of commit `b1efcc7`,
-`pib_slice_metal` and `kokum_pib_metal` reach SIGNOFF PASS (29 and 30
-checks) with no cell added, removed, resized or moved, and the release checks
-of release 1.2 pass but for the IR share, which waits for both levels'
-reports of one build. Release 1.2 is **not yet declared**: its clean-checkout
-run of `make signoff` (`clean_73d2023`) is in progress.
+"Metal-only ECO"). It is **signed off**: one `make signoff` on a clean
+checkout of commit `592ece7` gave SIGNOFF PASS for `pib_slice`, `kokum_pib`,
+`pib_slice_eco`, `kokum_pib_eco`, `pib_slice_metal` and `kokum_pib_metal`,
+with `signoff/pending` empty and every own and release check of releases
+1.1 and 1.2 passing.
+
+Release 1.2 is commit `592ece7`, which holds its patches, flow,
+configurations and recorded figures; the later commits change only
+documents. The clean-checkout run `clean_592ece7` ran `make signoff` on a
+fresh clone of `592ece7` with an empty build folder, from 05:31 to 07:37 UTC
+on 2026-12-24 (125 min 52 s, 8 threads), and make ended `sign-off passed`.
+Release 1.1's four final DEFs came out unchanged (the SHA-256 below), and the
+metal DEFs equal the development build's (`bd92a4c4...` slice, `89e01c3e...`
+top). In that build `make handoff` then wrote the frozen, ECO and metal
+releases at both levels.
+
+| Step | Verdict in `clean_592ece7` |
+|---|---|
+| `pib_slice`, `kokum_pib`, frozen release 1.1 | SIGNOFF PASS, 28 and 29 checks |
+| own checks, frozen release checks | pass |
+| `pib_slice_eco`, `kokum_pib_eco`, release 1.1 ECO | SIGNOFF PASS, 29 and 30 checks |
+| ECO release checks | pass |
+| `pib_slice_metal`, `kokum_pib_metal`, release 1.2 | SIGNOFF PASS, 29 and 30 checks |
+| release checks of release 1.2 | pass: no banned cell, SLVT 0.01% and 4.60%, pins as release 1.0's, scan shift through every chain, IR share 1.73% VDD and 1.46% VSS of 3%, flat timing with its worst hold path, the boundary table, every cell, macro, pin and supply net as in release 1.1's ECO, the long-edge pin order |
 
 | Target | Specification | Slice, 1.1 ECO | Slice, 1.2 | Top, 1.1 ECO | Top, 1.2 |
 |---|---|---|---|---|---|
-| Setup and hold by sign-off | met | +112.0 / +8.8 ps | +112.0 / +8.8 ps | +18.2 / +6.6 ps | +17.8 / +6.2 ps |
-| Setup and hold in the stage, open extractor | within 5 ps of sign-off, or the cause | +107.5 / +8.6 ps | +105.5 / +8.6 ps | +18.3 / +6.5 ps | +18.3 / +6.2 ps |
+| Setup and hold by sign-off | met | +112.0 / +8.8 ps | +112.0 / +8.8 ps | +18.2 / +6.6 ps | +17.9 / +6.2 ps |
+| Setup and hold in the stage, open extractor | within 5 ps of sign-off, or the cause | +107.5 / +8.6 ps | +105.8 / +8.6 ps | +18.3 / +6.5 ps | +18.3 / +6.2 ps |
 | Cells added, removed, resized, moved | 0 each | - | 0, 0, 0, 0 | - | 0, 0, 0, 0 |
-| Spares used, of those placed | - | - | 3 of 207 (2 NAND2, 1 OAI21) | - | 11 of 406 (4 AOI22, 4 OAI22, 3 INV) |
-| Nets rerouted (stage / sign-off) | only the touched nets | - | 14 / 14 | - | 26 / 26 |
-| Flat timing of both levels, setup / hold, open extractor | met | - | - | - | +18.2 / +0.4 ps |
+| Spares used, of those placed | - | - | 5 of 207 (3 NAND2, 2 NOR2) | - | 11 of 406 (4 AOI22, 4 OAI22, 3 INV) |
+| Nets rerouted (stage / sign-off) | only the touched nets | - | 17 / 17 | - | 26 / 26 |
+| Flat timing of both levels, setup / hold, open extractor | met | - | - | - | +18.3 / +0.4 ps |
 | Views against flat, 20 worst boundary paths | within 10 ps | - | - | - | func 0.1 ps setup and hold, shift hold 0.1 ps |
 | Static IR drop | 1% slice, 2% top, 3% in all | 0.48% | 0.48% | 1.25%, 1.73% with the slice's | 1.25%, 1.73% with the slice's |
 | Mutants, all / control | 26 of 30, 14 of 20 | 28 / 20 | 28 / 20 | 27 / 18 | 27 / 17 |
@@ -100,9 +118,13 @@ of the ECO release checks) and the same as release 1.0's.
 
 Lock reads N/A in a clone outside the project's checkout, which has no lock
 beside it; `signoff lock` and every run in the project's checkout pass it.
-CI (`.ci/run`) passed on a clean clone of `b45f328` in 7 min 51 s, with the pin check's case.
+CI (`.ci/run`) passed on a clean clone of `8eb27c3` in 8 min 53 s, with the
+lock, design and bench checks of both metal configurations; on `73d2023` it
+had failed on those alone, because the kit update's copies were not yet
+written (mended in `33eb0f7`).
 
-Release 1.0 stays buildable from commit `e139591`, whose clean-checkout run
+Release 1.1 stays buildable from commit `caaa106`, and `clean_592ece7`
+rebuilt it again with the same final DEFs. Release 1.0 stays buildable from commit `e139591`, whose clean-checkout run
 `clean_e139591` signed off both frozen levels and left both ECOs open on the
 'tool:' rows. It had barred every cell that the update bans ahead of the
 update, so its ECO had nothing to replace and sign-off could not compare the
@@ -166,13 +188,14 @@ which sign-off reads at +18.2 ps.
 - Release 1.2: flat timing reads hold at +0.4 ps at FF on the top's
   `cap_close_req` output, an untouched path, on the open extractor's
   parasitics; release 1.1's flat timing on the same extractor was not run.
-- Release 1.2: the slice's worst setup reads 6.5 ps worse in the stage than
-  at sign-off (+105.5 against +112.0 ps), 2 ps of it at `offsets_stored[10]`
-  beside the new gates; the other worst endpoints differ by 4.4 to 6.8 ps as
-  they did on release 1.1's ECO (run record "Metal-only ECO").
+- Release 1.2: the slice's worst setup reads 6.2 ps worse in the stage than
+  at sign-off (+105.8 against +112.0 ps). The two timers take different
+  state-dependent arcs of an OA331 on these paths (4.3 ps on `drops[5]`), as
+  they did on release 1.1's ECO (-4.5 ps); 1.7 ps of the gap at
+  `offsets_stored[10]` comes from the new gates' load (run record "Metal-only
+  ECO").
 - The GDS merge writes a new file time into every GDS, so a rebuilt slice
   needs its sign-off run again before the top's check of the levels passes.
-
 - Only the top's last hold repair reads the open extractor. Every other stage,
   the slice and both ECOs time with the layout tool's own extraction, which
   reads some nets lighter and some heavier than sign-off's: a capture clock
@@ -208,8 +231,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence proof of that netlist against the RTL, the floorplan
 and scan target check, the early sign-off of both levels, and the project's own
 checks (four-state reset runs, cell counts and SLVT share, scan shift through
-every chain, the pin check) with each check's bad inputs. It took 7 min 51 s
-on a clean clone of commit `b45f328`.
+every chain, the pin check) with each check's bad inputs. It took 8 min 53 s
+on a clean clone of commit `8eb27c3`.
 
 Other targets:
 
