@@ -183,6 +183,8 @@ which sign-off reads at +18.2 ps.
 
 ## Open
 
+- Release 1.2: the four-state reset runs of the own checks read the frozen
+  RTL; the patched copy has none of its own.
 - Release 1.2: the top bench reports a failed check as a `BENCH FAIL` line
   and exits 0, so only the sign-off command's reading of the text fails it.
 - Release 1.2: flat timing reads hold at +0.4 ps at FF on the top's
