@@ -93,7 +93,7 @@ configurations and recorded figures. Commit `41b5579` mends only the
 floorplan check that CI runs, which no stage of the flow reads, and
 commit `4ee201a` adds a release check of every final pin against release 1.0's
 list (with its bad-input case in CI); run alone, that check passed on the
-four final DEFs of the development build, which equal the run's. The other
+four final DEFs of the development build, which equal the run's. Up to release 1.2's work, the other
 later commits change only documents. The clean-checkout run
 `clean_caaa106` ran `make signoff` on a fresh clone of `caaa106` with an
 empty build folder, from 23:11 UTC on 2026-12-23 to 00:41 on 2026-12-24
