@@ -133,7 +133,8 @@ which ``rec_close`` is presented. In normal operation:
 * Records presented in a cycle in which ``cap_ready`` is high, up to and
   including the cycle with ``rec_close``, belong to the chunk.
 * ``cap_close_req`` is high only while a chunk is open and some slice has
-  fewer than its full margin of keys, blocks or offsets left (see `Capacity`_).
+  fewer than its full margin of keys, blocks or offsets left, or uses
+  ``STASH_MARGIN`` or more stash entries (see `Capacity`_).
 * The engine presents ``rec_close`` within 4 cycles after it samples
   ``cap_close_req`` high. It may close earlier at any time.
 * ``cap_ready`` falls by the second cycle after the ``rec_close`` cycle, and
@@ -185,7 +186,7 @@ Header word (``post_hdr`` = 1, ``post_last`` = 0):
    * - 74:64
      - n, stored offsets of this key (1 to 1,024)
    * - 96
-     - 1 if an offset of this key was dropped for capacity in this chunk
+     - 1 if an offset of this key was dropped at the slice's offset limit or for want of a block in this chunk; an insert dropped at a full ingress queue does not set it
    * - all others
      - 0
 
@@ -215,7 +216,7 @@ Trailer word (``post_hdr`` = 0, ``post_last`` = 1):
    * - 51
      - an insert was dropped at a full ingress queue
    * - 52
-     - reset trailer: the chunk was cut by a core reset; every count is 0
+     - reset trailer: the chunk was cut by a core reset; every count and every other flag is 0
    * - all others
      - 0
 
@@ -279,10 +280,11 @@ on the next insert even with a margin of 0. ``sl_full`` stays high until the
 slice has sent its stream. The default ``FULL_MARGIN`` of
 26 covers every record that a compliant engine can still send after the
 reservation that crosses it (see the plan, Capacity and close), so no record is
-dropped at a limit unless the ring lowers the margin.
+dropped at a limit unless the ring lowers the margin or sets a limit below it.
 
 An insert that meets a full 16-entry ingress queue is dropped whole (trailer bit
-51). With the throughput below this never happens.
+51). The queue is full while it holds 16 inserts, even in a cycle in which one
+of them starts its lookup. With the throughput below this never happens.
 
 Throughput and latency
 ----------------------
@@ -295,8 +297,9 @@ Throughput and latency
   its slice and at most one lookup in progress there, writes its bucket at the
   8th rising edge counted from the edge that captures its record at the port
   (the port register edge is the 1st), or at the 9th when the write of the
-  insert ahead holds the bucket SRAM's port. Behind a backlog an insert waits
-  two cycles for each insert ahead of it.
+  insert ahead holds the bucket SRAM's port. Behind a backlog, lookups start
+  in pairs on two cycles in every four (read, read, write, write), so an
+  insert waits one or three cycles behind the one ahead.
 * A chunk's trailer leaves at most 10,000 cycles after its ``rec_close`` cycle.
 
 Register ring
@@ -318,7 +321,7 @@ separated by at least one cycle with ``ring_i_valid`` low:
    * - 1
      - register address
    * - 2
-     - operation: bit 0 is 1 for a write, 0 for a read; bit 6 is set by the selected node when the address is not in its map; bit 7 is set by the selected node; bits 5:1 pass unchanged
+     - operation: bit 0 is 1 for a write, 0 for a read; bit 6 is set by the selected node when the address is not in its map and cleared when it is; bit 7 is set by the selected node; bits 5:1 pass unchanged
    * - 3 to 6
      - data, least significant byte first
 
@@ -384,7 +387,7 @@ Slice registers:
      - ro
      - 15:0
      - 0
-     - records dropped in the same chunk
+     - records dropped in the same chunk, saturating at 65,535
    * - 0x0B
      - ``STATUS``
      - ro
@@ -453,7 +456,8 @@ sent, so a chunk runs from start to end with one set of values. A write made
 while the core is busy waits, and the core takes it at its next idle, before
 ``cap_ready`` rises. No write is lost, and several writes to one register while
 busy leave the last value. Read-only registers follow the core's counters with
-a delay of under 200 ns.
+a delay of under 200 ns. While ``rst_n`` is asserted they keep their last
+values, and they restart from 0 after it.
 
 Resets
 ------
@@ -478,7 +482,7 @@ defined.
    * - ``rst_n`` alone
      - ``cap_ready``, ``cap_close_req`` and ``post_valid`` go low at once and stay low during the reset. The chunk in progress is lost, a posting list in progress is cut short, and every table is cleared. After the reset the block sends one reset trailer, takes every writable register from the ring again, and then raises ``cap_ready``. The ring and its register values are unaffected. Counters restart from 0.
    * - ``ring_rst_n`` alone
-     - Every ring register returns to its reset value, ``ring_o_valid`` is low, and bytes arriving during the reset are dropped. After the reset each node drops bytes until it has seen ``ring_i_valid`` low in a cycle after its own reset has ended, so a frame cut by the reset, or begun within 4 cycles after ``ring_rst_n`` rises at the top, is never executed or passed on. The chunk in progress runs on with the core's copies; the core takes the reset values at its next idle.
+     - Every ring register returns to its reset value, ``ring_o_valid`` is low, and bytes arriving during the reset are dropped. After the reset each node drops bytes until it has seen ``ring_i_valid`` low in a cycle after its own reset has ended, so a frame cut by the reset, or begun within 4 cycles after ``ring_rst_n`` rises at the top, is never executed or passed on. A frame begun 6 cycles or more after ``ring_rst_n`` rises, after a cycle with ``ring_i_valid`` low, is executed. The chunk in progress runs on with the core's copies; the core takes the reset values at its next idle.
    * - both
      - as ``rst_n`` alone, with the ring registers at their reset values
 
@@ -609,7 +613,7 @@ Where requests meet
    * - ring write on the last cycle of a drain
      - taken at this idle if it reaches the core before ``cap_ready`` rises, else at the next idle; never torn
    * - ring reset during a frame
-     - the frame is dropped at every node; the next frame after a gap is executed
+     - the frame is dropped at every node; a later frame is executed as `Resets`_ gives
    * - core reset during a chunk or its drain
      - chunk lost, reset trailer, registers taken again, then ``cap_ready``
    * - record in the first cycle after a core reset ends

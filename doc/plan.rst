@@ -246,8 +246,10 @@ wait keeps a word that arrives in that window from changing a slice's limits
 under the chunk's first records. Words cross one every 7 ring cycles (56 ns), so
 the top's 38 seed words take about 2.1 us after a core reset before
 ``cap_ready`` rises, and a slice's 4 words about 230 ns. A core reset during a
-transfer costs at most one repeated word, since the ring clock is more than three
-times slower than ``clk``.
+word's handshake costs at most that word sent again, since the ring clock is
+more than three times slower than ``clk``. A core reset during the retake of an
+earlier one lets the pass in progress finish before every word is sent again,
+so ``cap_ready`` can take up to 76 word transfers (about 4.3 us).
 
 Resets
 ------
