@@ -38,7 +38,9 @@ with `signoff/pending` empty and every own and release check of releases
 
 Release 1.2 is commit `592ece7`, which holds its patches, flow,
 configurations and recorded figures; the later commits change only
-documents. The clean-checkout run `clean_592ece7` ran `make signoff` on a
+documents, and add the specification's limits of the 1.05 GHz grade
+(`signoff/pib_slice_fast.limits.toml`, `signoff/kokum_pib_fast.limits.toml`),
+which no configuration reads yet. The clean-checkout run `clean_592ece7` ran `make signoff` on a
 fresh clone of `592ece7` with an empty build folder, from 05:31 to 07:37 UTC
 on 2026-12-24 (125 min 52 s, 8 threads), and make ended `sign-off passed`.
 Release 1.1's four final DEFs came out unchanged (the SHA-256 below), and the
@@ -190,6 +192,13 @@ which sign-off reads at +18.2 ps.
 - Release 1.2: flat timing reads hold at +0.4 ps at FF on the top's
   `cap_close_req` output, an untouched path, on the open extractor's
   parasitics; release 1.1's flat timing on the same extractor was not run.
+  Flat timing takes each port budget from a reference register of its own
+  pick, not from the one that sign-off uses, so its port paths and
+  sign-off's are not read against the same reference; flat timing has not
+  been judged again with sign-off's.
+- Release 1.3, the 1.05 GHz grade (`clk` at 0.952 ns): deferred. Its
+  limits stand in `signoff/` as the specification gives them; no
+  configuration, flow setting or run exists for it.
 - Release 1.2: the slice's worst setup reads 6.2 ps worse in the stage than
   at sign-off (+105.8 against +112.0 ps). The two timers take different
   state-dependent arcs of an OA331 on these paths (4.3 ps on `drops[5]`), as
