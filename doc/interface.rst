@@ -619,4 +619,4 @@ Where requests meet
    * - record in the first cycle after a core reset ends
      - dropped, not counted (``cap_ready`` is still low)
    * - ring frame in the first cycle after a ring reset ends
-     - dropped, because no node has yet seen ``ring_i_valid`` low after its reset; the next frame after a gap is executed
+     - dropped, because no node has yet seen ``ring_i_valid`` low after its reset; a later frame is executed as `Resets`_ gives

@@ -238,7 +238,8 @@ can take it again. After a core reset the core raises a need-all level, the ring
 marks every register changed, and ``cap_ready`` stays low until every register
 has arrived. After a ring reset the map returns to its defaults and the core
 takes them at its next idle. Every node drops bytes after its ring reset until it
-sees a gap, so a frame cut by the reset is never executed.
+has seen ``ring_i_valid`` low in a cycle after its own reset has ended, so a
+frame cut by the reset is never executed.
 
 The core takes a word only after it has seen the request for 8 cycles. The top
 raises ``cap_ready`` about 5 edges before ``ins_open`` reaches a slice, and the
